@@ -1,0 +1,85 @@
+# Upstream frame reassembly block: limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# planned 85,000 placed cells; twice that as the ceiling
+cells = 170000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeram7_256x32 = 1.8, fakeram_256x64 = 1.2 }
+
+[timing]
+# one core period on every crossing and asynchronous input
+max_delay_ns = 0.709
+
+# scan shift, every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+# core clock divided by two at chip level
+[[timing.clock]]
+name = "clk_ctrl"
+modes = ["func"]
+period_ns = 1.418
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = ["clk_lane0", "clk_lane1"]
+modes = ["func"]
+period_ns = 1.6
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.021]
+
+# each bit valid from 125 ps before to 125 ps after each forwarded clock edge
+[[timing.port]]
+name = ["lane0_data_i", "lane1_data_i"]
+modes = ["func"]
+input_ns = [0.125, 0.675]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = ["pb_*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["s_axil_*", "irq_o"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["mpcp_time_i"]
+modes = ["func"]
+input_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# sustained run, both lanes at peak rate: blocks accepted per core cycle
+[[goal]]
+figure = "bench_core_load_pct"
+min = 88.0
