@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and read only the requirements and the plan. Each row gives a case that
+broke the plan as it then stood, its severity, the fix now in the design,
+and the test or run that covers it. Rows S1 to S3 come from a second
+reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's memory models OR each write into the old word and start
+       unknown, so a cleared valid bit stays set, a read-and-clear never
+       clears and a reused bank word mixes two frames.
+     - high
+     - The project's own models of the three macros (write replaces, read
+       data valid only after a read). ``ce_in`` is low while an address can
+       be unknown.
+     - Bench runs ``first_frame`` (ring wrap of every bank, invalid LLID
+       entry, read-and-clear then read) on RTL and netlists
+   * - R2
+     - ``pb_ready_i`` is registered at the pins, so three reads are in flight
+       when it falls, and a one-entry skid buffer loses beats.
+     - high
+     - Four-entry output FIFO, and a bank read is issued only against a
+       free entry.
+     - Bench run ``backpressure``
+   * - R3
+     - FIFO storage and overflow paths were timed between unrelated clocks,
+       and a pointer bound of one source period lets Gray bits overtake each
+       other.
+     - high
+     - Every lane-to-core path bounded (0.709 ns, Gray pointers 0.5 ns)
+       without clock groups; write pointer advances after its word is
+       written.
+     - Sign-off ``constrained`` and ``crossings``; bench run ``sustained``
+   * - R4
+     - A frame that finds its bank full rolls back in S3 while its later
+       words are still in S1 and S2, which then write and commit a tail.
+     - high
+     - Per-port discard bit, set by a late rollback of a frame that is not
+       yet closed, cleared by its closing event.
+     - Bench run ``errors`` (bank full followed by a short frame); frame
+       protocol model
+   * - R5
+     - A core reset alone leaves an accepted AXI write unanswered; a control
+       reset alone lets a late completion answer the next read; a core flop
+       on ``s_axil_*`` leaves 48 ps.
+     - high
+     - All ``s_axil_*`` outputs and ``irq_o`` from control flops; SLVERR
+       during a core reset; ready held low after a control reset until the
+       core is idle.
+     - Bench runs ``reset_core`` and ``reset_ctrl``; sign-off ``slack``
+   * - R6
+     - Stream budgets counted from the clock pin leave about -119 ps before
+       any logic.
+     - high
+     - Core and control budgets count from the mean clock arrival at the
+       port registers; only the lane window counts from the pin.
+     - Sign-off ``sdc`` and ``slack`` at SS and FF
+   * - R7
+     - A control request held for one control cycle is acted on twice by
+       the core, so a read-and-clear clears twice.
+     - medium
+     - The core reads the control clock's phase and acts once; the response
+       is held to the next control edge.
+     - Bench run ``registers`` (read-and-clear on both phases during
+       counting); counter pipeline model
+   * - R8
+     - At 8 descriptors, minimum frames on one port behind maximum frames on
+       seven others drop good frames.
+     - medium
+     - Lossless depth stated for each maximum length in the plan; such
+       drops counted; 20 descriptors in this build.
+     - Bench run ``mix``
+   * - R9
+     - Ungated lane FIFO flops and SLVT leakage put idle power at about 17%
+       of full load.
+     - medium
+     - One clock gate per FIFO entry; no SLVT on logic clocked in idle;
+       ratio measured at TT and reported at SS.
+     - Idle power script on the ``idle`` and ``sustained`` runs
+   * - R10
+     - Cell area was under-estimated, and a row of eight banks with 14 um
+       channels did not fit the estimated core.
+     - medium
+     - Core sized from the synthesized area; channels of 14 um with rows or
+       none.
+     - First synthesis counts; floorplan check in CI; global route
+   * - R11
+     - The memories keep a 50 ps hold at FF, so thousands of hold buffers
+       would land on long paths from the descriptor select.
+     - medium
+     - Memory inputs registered beside each macro group; hold cells in the
+       cell budget.
+     - FF hold after the clock tree; cell count after repair
+   * - R12
+     - A frame ending on a word boundary with a non-empty terminate writes
+       its bank twice in a row, so a read waits two cycles.
+     - low
+     - Stated in the plan and in the drain's read scheduling.
+     - Bench run ``backpressure``
+   * - R13
+     - After a reset, blocks before the first codeword start were decoded
+       with a made-up index.
+     - low
+     - A port is unaligned until its next codeword start; earlier blocks
+       are discarded and counted.
+     - Bench runs ``reset_lane`` and ``errors``
+   * - R14
+     - The latency margin was stated as three cycles; the schedule gives
+       nine of thirteen, so four remain.
+     - low
+     - Corrected in the plan.
+     - Latency check in bench run ``sustained``
+   * - S1
+     - The core reset synchronizer released synchronously but asserted
+       asynchronously, so the running AXI4-Lite engine could capture a core
+       reset in some flops and not others, lose a pending response, and
+       accept a transfer while the core was in reset.
+     - high
+     - Every reset synchronizer asserts and releases synchronously, so the
+       engine sees the core reset as an ordinary signal in one cycle.
+     - Bench run ``reset_core`` (reset in each AXI phase)
+   * - S2
+     - After a control reset alone, an access begun before it could be
+       answered by a matching request tag, or block the next access.
+     - high
+     - No tags: after a control reset the engine keeps its ready outputs
+       low until the core has ended the old access, and ignores its
+       completion.
+     - Bench run ``reset_ctrl`` (reset during a table access)
+   * - S3
+     - A terminate rolled back for a full queue in S4, with the next frame's
+       start in S3 in the same cycle, set the discard bit and lost the good
+       frame.
+     - high
+     - Only a rollback of a frame that is not yet closed sets the discard
+       bit; a start in S3 opens its frame and sees the restored pointer.
+     - Bench run ``errors``; frame protocol model

@@ -1,0 +1,389 @@
+Upstream frame reassembly block
+===============================
+
+The block ``ufr`` sits between the two FEC decoder lanes of an eight-port
+10G-EPON OLT and its packet buffer. It rebuilds each port's Ethernet frames
+from corrected 64b/66b blocks, writes every frame into that port's frame
+bank, drops each frame that touches an uncorrectable codeword or fails a
+check, and streams the good frames out on a 128-bit valid/ready interface.
+There is one instance per chip. It is one flat level in ASAP7, closed at
+1.41 GHz at the slow corner (SS, 0.63 V, 100 C), with 24 SRAM macros and
+about 85,000 placed cells.
+
+This document is the specification of the block's structure, clocks,
+resets, floorplan and margins. What you see at the ports and registers is
+in the interface specification. Background references are IEEE Std 802.3
+Clause 49 (64B/66B block formats) and Clause 76 (10G-EPON reconciliation
+sublayer and FEC).
+
+Data flow
+---------
+
+A lane word enters on the west edge, crosses into the core clock through
+its lane FIFO, and is popped by the lane arbiter. One block enters the core
+pipeline per core cycle. The block decoder tracks each port's codeword and
+frame state, the aligner packs frame octets into 128-bit words and keeps
+each port's CRC-32, and the buffer manager writes the words into the port's
+bank. At the terminate block the frame is either committed, with a 72-bit
+descriptor queued for its port, or rolled back. The drain picks ports round
+robin, looks up the frame's LLID, updates the per-LLID counters and reads
+the frame out of its bank towards the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``ufr_lane_rx`` (2)
+     - lane
+     - Captures 36 pins on each edge into one 72-bit lane word and keeps
+       words whose valid bit is set
+   * - ``ufr_lane_fifo`` (2)
+     - lane, core
+     - Eight entries, one clock gate per entry, Gray pointers through
+       two-flop synchronizers, overflow events to the core
+   * - ``ufr_lane_arb``
+     - core
+     - Pops one word per cycle, round robin between the lanes (S0)
+   * - ``ufr_block_dec``
+     - core
+     - Per-port codeword index, alignment, uncorrectable status and frame
+       state; classifies each block (S1)
+   * - ``ufr_aligner``, ``ufr_crc32``
+     - core
+     - Per-port holding register, CRC-32 and running length; packs octets
+       into 128-bit words (S2)
+   * - ``ufr_buf_mgr``
+     - core
+     - Per-port write pointer, committed tail and discard bit; bank writes,
+       FCS check, commit or rollback, descriptor build (S3, S4)
+   * - ``ufr_desc_queue`` (8)
+     - core
+     - ``DESC_ENTRIES`` descriptors per port in flip-flops, one clock gate
+       per entry
+   * - ``ufr_drain``, ``ufr_out_fifo``, ``ufr_clear_engine``
+     - core
+     - Port selection, LLID lookup, counter update, bank reads, output
+       FIFO, and the table clear after reset (S5 to S9)
+   * - ``ufr_axil``, ``ufr_regs``
+     - control, core
+     - AXI4-Lite slave, register file and indirect table access
+   * - Wrappers
+     - 
+     - ``ufr_sram_frame``, ``ufr_sram_llid``, ``ufr_sram_count``,
+       ``ufr_clock_gate``, ``ufr_sync`` and ``ufr_reset_sync``: every SRAM,
+       clock gate and synchronizer stands behind one of these
+
+Pipeline and latency
+--------------------
+
+Each stage is one core cycle and ends in a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - S0
+     - Pop of the lane FIFO chosen by the arbiter
+   * - S1
+     - Block decode and per-port codeword and frame state
+   * - S2
+     - Octet packing, per-port CRC-32 and running length
+   * - S3
+     - Bank write, bank full check, FCS check of the terminate
+   * - S4
+     - Commit or rollback, descriptor enqueue
+   * - S5
+     - Drain port selection
+   * - S6
+     - Descriptor read; LLID lookup, counter read and first bank read issued
+   * - S7
+     - SRAM access
+   * - S8
+     - Read data, LLID entry and counter entry registered at the east side
+   * - S9
+     - Hit decision, bank select and load of the output stage
+
+The first beat of a frame is valid nine cycles after its terminate block is
+popped. The specification's limit is 13 cycles without contention, so four
+cycles remain. A bank write claims its bank one cycle ahead, so a drain read
+of the same bank waits one cycle, or two where a frame writes its last data
+word and a non-empty terminate word back to back. That wait counts as
+contention.
+
+Each port's reassembly state is read, updated and written back in one
+cycle, because a drained lane backlog can deliver back-to-back blocks of one
+port. There is no bypass, so each of these loops must close within one
+period: the decoder's frame and codeword state in S1, the holding register,
+CRC-32 and length in S2, and the write pointer and discard bit in S3. Each
+loop is an 8:1 select on the port, the update, and the write enable.
+
+Rollback and the discard bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most drop causes are found in S1 or S2, where the frame is still open and
+its later blocks have not arrived. The FCS, bank full and queue full causes
+are found in S3 and S4, when later blocks of the same frame may already be
+in S1 and S2. For those, the buffer manager sets the port's discard bit, and
+while it is set the port writes and commits nothing. The frame's closing
+event (its terminate, an abort, or the next start) clears the bit when it
+reaches S3. A rollback found at the frame's own terminate does not set the
+bit, because nothing of that frame follows. A start block in S3 always opens
+the new frame, even when an older frame of the port is rolled back in S4 in
+the same cycle, and the new frame's words use the restored write pointer.
+A frame is counted once: an abort that reaches the buffer manager while the
+discard bit is set is not counted again.
+
+Throughput
+~~~~~~~~~~
+
+Each lane delivers at most one block per lane cycle (1.6 ns), and the core
+takes one block per core cycle (0.709 ns), so both lanes at their peak rate
+load the core to 2 x 0.709 / 1.6 = 88.6%. The lane arbiter alternates
+between the lanes whenever both FIFOs hold words, so each lane is served at
+least every second core cycle (1.418 ns), faster than it can deliver. The
+sustained testbench run measures this load and must reach 88.0%.
+
+The stream carries 16 octets per core cycle, 22.6 GB/s, against at most
+10 GB/s of frame data from the two lanes, so the drain empties the banks
+faster than they fill whenever ``pb_ready_i`` is high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+   * - Frame bank
+     - ``fakeram_256x128``
+     - 8
+     - 4 KB ring per port, written by the buffer manager, read by the drain
+   * - LLID table
+     - ``fakeram7_256x32``
+     - 8
+     - Indexed by LLID[7:0]: valid, tag LLID[15:8], output queue
+   * - Counter bank
+     - ``fakeram_256x64``
+     - 8
+     - 24-bit frame and 40-bit octet counters per LLID index
+
+All three macros are single-port and have only a typical Liberty view, so
+every path to and from them carries a 10% derate, and every figure that
+rests on them is an estimate. Clock-to-output is 218 ps, 240 ps derated, so
+each bank's read data is registered at the east side before the 8:1 select
+to the output stage. The view keeps its 50 ps hold requirement at the fast
+corner, while a flip-flop launches in about 36 ps there. For that reason
+every address, write data and enable is registered in flip-flops beside its
+macro, which keeps the hold padding on short local nets. The cell budget
+carries about 4,000 hold buffers.
+
+The kit's simulation models OR each write into the old word and make the
+array unknown on an unknown address. The project's own models replace the
+word on a write, give read data only in the cycle after a read and an
+unknown value after any other cycle. They are used for RTL and netlist
+simulation. The RTL keeps ``ce_in`` low while the address can be unknown and
+takes read data only in the cycle after its own read.
+
+After a core reset, the clear engine writes every LLID table and counter
+entry to zero, one address per cycle in all sixteen macros at once, so it
+takes 256 cycles. The drain does not start and table and counter accesses
+wait until it ends.
+
+Descriptor queue depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+``DESC_ENTRIES`` sets the descriptors per port. It is accepted from 8 to
+24 and is 20 in this build. The depth matters when the drain, serving ports
+round robin, spends a long time on the other seven ports while one port
+receives minimum-size frames. A port at its full rate (156.25 M blocks per
+second) receives a 64-octet frame every 10 blocks, that is every 64 ns. One
+round of the drain over seven maximum-size frames of ``M`` octets takes
+about ``7 * (ceil(M / 16) + 3)`` core cycles, with three cycles between
+frames. The port must hold every frame that arrives during one round, plus
+the one being read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``MAX_LENGTH``
+     - Drain round
+     - Lossless depth
+   * - 1518
+     - 686 cycles, 486 ns
+     - 9
+   * - 2000
+     - 896 cycles, 635 ns
+     - 11
+   * - 3000
+     - 1337 cycles, 948 ns
+     - 16
+   * - 4095
+     - 1813 cycles, 1285 ns
+     - 22
+
+At 20 entries the block is lossless for this mix up to a ``MAX_LENGTH`` of
+about 3,800 octets. At 8 entries it would drop two or three frames of the
+2,000-octet mix. Such drops are counted in ``DROP_QUEUE_FULL``, and the mix
+testbench run checks the count at the chosen depth.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 52
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - ``clk_core``
+     - ``clk_core_i``
+     - 0.709 ns
+     - Master, from the chip PLL
+   * - ``clk_ctrl``
+     - ``clk_ctrl_i``
+     - 1.418 ns
+     - Core clock divided by two at chip level, edge-aligned at the pins,
+       timed with ``clk_core`` in both directions
+   * - ``clk_lane0``, ``clk_lane1``
+     - ``lane0_clk_i``, ``lane1_clk_i``
+     - 1.6 ns
+     - Forwarded by each decoder, asynchronous to the core and to each other
+   * - ``clk_scan``
+     - all four clock ports
+     - 5.0 ns
+     - Shift mode only
+
+The modes are ``func`` and ``shift``, with one constraint file each.
+Uncertainty is 21 ps for setup and 8 ps for hold on every clock in both
+modes, with 5% OCV derates on cells and nets.
+
+The core and control budgets at the ports count from the clock's mean
+arrival at the port registers. Counted from the pin instead, ``pb_data_o``
+would have to be valid 368 ps after the pin edge while its flop is clocked
+about 380 ps after it, which no logic can meet. Only the lane window counts
+from the lane clock pin. Every ``s_axil_*`` output and ``irq_o`` comes from a
+control-domain flop, because a core-domain launch on the odd core edge
+leaves 709 - 640 - 21 = 48 ps for the 640 ps budget.
+
+Crossings
+~~~~~~~~~
+
+Every path between a lane clock and the core clock is bounded by a maximum
+delay that ignores clock latency, with its hold check removed, and no clock
+groups are declared, because groups would override the bounds. The bound
+is one core period (0.709 ns) on FIFO words, overflow toggles and reset
+synchronizers, and 0.5 ns on Gray pointers, so that pointer bits cannot
+overtake each other across one source period less the tree skew. A write
+pointer advances only in the cycle after its word is written, so the FIFO
+word is stable when the synchronized pointer shows it. The control and core
+domains are one timing domain, with no exception between them.
+
+A register access crosses from the control domain to the core as a request
+level held for one control cycle. The core reads the control clock's phase
+from a control-domain toggle flop and acts on the request once. Its
+response is held until the next control edge has sampled it.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. The pin is asynchronous, and
+a two-flop synchronizer in the domain makes both assertion and release
+synchronous to the domain's clock. Flip-flops use a synchronous reset from
+that synchronizer, because no ASAP7 scan flop has an asynchronous reset,
+and only control state is reset. Assertion is synchronized as well as
+release so that the AXI4-Lite engine, which keeps running during a core
+reset, sees the core reset as an ordinary synchronous signal. Every engine
+flop then changes in the same cycle, which is what lets it lower its ready
+outputs and answer the pending access with SLVERR cleanly. In scan mode the
+synchronizer is bypassed, so the tester controls each domain's reset from
+its pin.
+
+A lane FIFO is held empty while either of its two domains is in reset, and
+each side leaves reset when both pins are released. A control reset clears
+only the AXI4-Lite engine, because the configuration lives in the core
+domain. After a control reset the engine keeps its ready outputs low until
+the core has ended any access that it had begun, so a late completion can
+never answer a new access. The interface specification lists what each
+reset does at the ports.
+
+Floorplan
+---------
+
+The core is sized from the first synthesis at 63% utilization (cells, taps
+and macros over the core area), 1.2 tall to 1 wide. Built up from flip-flop
+counts, about 20,000 scan flops at 0.36 um2 and 65,000 other cells at about
+0.085 um2 give 12,700 um2 of cells. The macros add 19,700 um2 (eight of
+16.72 x 84 um, eight of 16.72 x 42 um and eight of 8.36 x 42 um), so the
+core is about 51,000 um2, roughly 206 um wide and 247 um tall. The layout
+scripts take the measured cell area, not this estimate.
+
+- West band: each lane receiver's capture flops within a few microns of
+  their pins, with the lane clock pin in the middle of its 36 data pins, and
+  the lane FIFOs beside them.
+- Centre: lane arbiter, block decoder, aligner, CRC, buffer manager and the
+  descriptor queues, which are about a quarter of the cells and two fifths
+  of the cell area.
+- South edge: the eight frame banks in mirrored pairs, so that each pair
+  shares one pin channel. The banks' obstructions stop at M4, so M5 and
+  above cross them.
+- North-east: the eight LLID tables and eight counter banks as mirrored
+  pairs in two rows, next to the drain.
+- East band: drain and output stage, with the bank read registers between
+  the bank row and the output pins.
+- North-west: AXI4-Lite engine and register file under their pins.
+
+Eight banks of 16.72 um with four shared channels of 14 um need 190 um,
+which fits a core of about 206 um. Each channel either has rows at least
+14 um wide or none and is then a routing channel. Channels between macros
+get soft placement blockages, every macro sits on the manufacturing grid,
+and the scripts find macros and pins by query.
+
+Clock trees and power
+---------------------
+
+The core tree is rooted at the north-centre pin, with an insertion delay of
+at most 380 ps and a skew of at most 60 ps. The SRAM clock pins join the
+register tree. The clock gates for the pipeline, each descriptor entry,
+each lane FIFO entry, the drain and the register file sit near the root,
+and their enables come straight from flip-flops, so that they close at
+1.41 GHz. The control tree is padded to the core tree's insertion delay,
+because the two clocks are edge-aligned at the pins. Each lane tree is a
+short balanced tree to its 72 capture flops, with at most 150 ps of
+insertion and 25 ps of spread, and the data inputs are delay-matched to it
+so that setup and hold both keep margin in the 250 ps window.
+
+Signals use M1 to M7. The grid has M1 and M2 rails and straps on M5 to M7,
+with M5 straps over every SRAM to reach its M4 supply pins, and is fed at
+the M7 supply pins at the chip grid's pitch. Static IR drop must stay within
+3% per rail with the macros at 3.0, 1.8 and 1.2 mW each. Library cells are
+LVT, SLVT is allowed on at most 25% of cells, and RVT is allowed. Logic that
+stays clocked in idle takes no SLVT.
+
+The lane clocks run between bursts, so the idle power limit (15% of full
+load, with the lane clocks running and no blocks) depends on the clock
+gates: the lane FIFO entries, the pipeline registers and the descriptor
+entries load only when they take data. The ratio is measured at the typical
+corner, as sign-off's power is, and is also reported at the slow corner.
+
+Test
+----
+
+Scan is mux-D with 16 chains: thirteen in the core domain, one in the
+control domain and one in each lane domain. Each lane's falling-edge flops
+sit at the head of its chain, and no chain ends on a synchronizer's first
+stage. No chain crosses a clock domain, so no lockup latch is needed. In
+shift mode the tester's scan clock drives all four clock ports, and
+``scan_mode_i`` and ``scan_en_i`` are held at 1. The scan ports are declared
+in the RTL, with the outputs tied low until the chains are stitched.
