@@ -1,18 +1,73 @@
 {
   "top": "ufr",
-  "files": [],
+  "files": [
+    "rtl/ufr_aligner.sv",
+    "rtl/ufr_axil.sv",
+    "rtl/ufr_block_dec.sv",
+    "rtl/ufr_buf_mgr.sv",
+    "rtl/ufr_clear_engine.sv",
+    "rtl/ufr_clock_gate.sv",
+    "rtl/ufr_crc32.sv",
+    "rtl/ufr_desc_queue.sv",
+    "rtl/ufr_drain.sv",
+    "rtl/ufr_lane_arb.sv",
+    "rtl/ufr_lane_fifo.sv",
+    "rtl/ufr_lane_rx.sv",
+    "rtl/ufr_out_fifo.sv",
+    "rtl/ufr_regs.sv",
+    "rtl/ufr_reset_delay.sv",
+    "rtl/ufr_reset_sync.sv",
+    "rtl/ufr_saturating_counter.sv",
+    "rtl/ufr_sram_count.sv",
+    "rtl/ufr_sram_frame.sv",
+    "rtl/ufr_sram_llid.sv",
+    "rtl/ufr_sync.sv",
+    "rtl/ufr.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core_i", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "clk_ctrl_i", "period_ns": 1.418, "target_ns": 1.418},
-    {"port": "lane0_clk_i", "period_ns": 1.6, "target_ns": 1.6},
-    {"port": "lane1_clk_i", "period_ns": 1.6, "target_ns": 1.6}
+    {
+      "port": "clk_core_i",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "clk_ctrl_i",
+      "period_ns": 1.418,
+      "target_ns": 1.418
+    },
+    {
+      "port": "lane0_clk_i",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "lane1_clk_i",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    }
   ],
-  "reset": {"port": "rst_core_ni", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_ni",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ctrl_ni", "active": "low", "sync": false},
-    {"port": "rst_lane0_ni", "active": "low", "sync": false},
-    {"port": "rst_lane1_ni", "active": "low", "sync": false}
+    {
+      "port": "rst_ctrl_ni",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lane0_ni",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_lane1_ni",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ufr_tb",
@@ -21,13 +76,30 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=sustained"]
+    "plusargs": [
+      "+test=sustained"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ufr_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/ufr_func.sdc"]},
-  "goal": {"figure": "bench_core_load_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/ufr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_core_load_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

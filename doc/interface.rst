@@ -251,8 +251,10 @@ The frame length ``L`` counts the octets from the destination address to the
 end of the FCS, so ``L = 8 * D + k`` for ``D`` data blocks and a terminate
 with ``k`` octets. A frame is delivered only if none of the causes below
 applies. Otherwise it is dropped, its bank words are returned, and one
-per-port counter is incremented, for the first cause found in the order of
-the table. A frame is counted once, whatever else goes wrong with it later.
+per-port counter is incremented. The cause counted is that of the earliest
+block of the frame that has one, and where one block has several, the first
+in the order of the table. A frame is counted once, whatever else goes wrong
+with it later.
 
 .. list-table::
    :header-rows: 1
@@ -290,14 +292,15 @@ the table. A frame is counted once, whatever else goes wrong with it later.
      - ``DROP_QUEUE_FULL``
      - The port's descriptor queue is full when the frame ends
 
-The first five causes are found in this order at the same block. A start
+A full bank or queue is judged against the state of the previous cycle, so
+a word or descriptor freed by the drain in the same cycle does not save the
+frame. A start
 block that is rejected (port disabled, or uncorrectable, or with burst end)
 opens no frame and counts as a dropped frame of that cause. A start block
 that cuts an open frame counts the open frame as cut and then opens the new
-frame. The causes are checked in pipeline order, so a frame that is both too
-long and fails its FCS is counted as ``DROP_LENGTH``, and a frame that finds
-its bank full is counted as ``DROP_BANK_FULL`` even if it also fails its
-FCS.
+frame. So a frame that becomes too long and also fails its FCS is counted as
+``DROP_LENGTH``, and a frame whose data word finds the bank full is counted
+as ``DROP_BANK_FULL`` even if a later block is uncorrectable.
 
 Lane FIFO overflow
 ~~~~~~~~~~~~~~~~~~
@@ -380,9 +383,11 @@ Latency and throughput
 The core takes one block per cycle. With ``pb_ready_i`` high and no earlier
 frame waiting in the drain, the first beat of a frame is valid 9 cycles
 after the core pops its terminate block from the lane FIFO, against the
-specification's limit of 13. At the pins, the FIFO adds at most 8 core
+specification's limit of 13. At the pins, the FIFO adds at most 11 core
 cycles from the falling lane clock edge that completes the terminate word to
-that pop, so a testbench checks at most 21 cycles from that edge. After the
+that pop (half a lane cycle to assemble the word, one to write it, one more
+before its pointer is published, two synchronizer flops and the output
+register), so the first beat is valid at most 20 cycles after that edge. After the
 first beat, the drain sends the rest of the frame at up to one beat per
 cycle while ``pb_ready_i`` is high.
 
@@ -517,6 +522,10 @@ Access rules
 - Accesses to ``LLID_ENTRY``, ``COUNT_FRAMES`` and ``COUNT_FRAMES_CLEAR``
   wait while ``STATUS`` shows clear busy, and then for the drain's use of the
   same memory, so their response comes later than that of other registers.
+  Once the clear has ended, a counter access waits at most 8 core cycles,
+  because it goes ahead of the next frame's update of the same bank.
+- An interrupt event in the same cycle as a write that clears its
+  ``IRQ_STATUS`` bit leaves the bit set.
 
 Collisions
 ~~~~~~~~~~
@@ -560,7 +569,12 @@ Resets
 
 Each reset port is asynchronous at the pin and acts in its domain two or
 three of that domain's clock cycles later, through a two-flop synchronizer,
-on assertion and on release. The domain's clock must run for a reset to act.
+on assertion and on release. The domain's clock must run for a reset to act,
+and each reset pin must stay low for at least 5 ns, so that both sides of a
+lane FIFO see it. The core reset reaches the core logic two core cycles after the
+AXI4-Lite engine has seen it, so the engine lowers its ready outputs before
+the core enters reset, and no transfer is accepted while the core is in
+reset.
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,9 @@ module ufr #(
 );
 
   // Domain resets
+  logic rst_core_early_n;
   logic rst_core_n;
+  logic rst_host_n;
   logic rst_ctrl_n;
   logic lane0_rst_n;
   logic lane1_rst_n;
@@ -79,7 +81,15 @@ module ufr #(
     .clk_i       (clk_core_i),
     .rst_ni      (rst_core_ni),
     .scan_mode_i (scan_mode_i),
-    .rst_no      (rst_core_n)
+    .rst_no      (rst_core_early_n)
+  );
+
+  ufr_reset_delay u_rst_core_delay (
+    .clk_i       (clk_core_i),
+    .rst_ni      (rst_core_early_n),
+    .scan_mode_i (scan_mode_i),
+    .rst_no      (rst_core_n),
+    .host_rst_no (rst_host_n)
   );
 
   ufr_reset_sync u_rst_ctrl (
@@ -208,6 +218,7 @@ module ufr #(
 
   logic        s1_valid;
   logic [2:0]  s1_port;
+  logic [7:0]  s1_select;
   logic        s1_start;
   logic        s1_data;
   logic        s1_term;
@@ -236,6 +247,7 @@ module ufr #(
     .s0_payload_i     (s0_payload),
     .s1_valid_o       (s1_valid),
     .s1_port_o        (s1_port),
+    .s1_select_o      (s1_select),
     .s1_start_o       (s1_start),
     .s1_data_o        (s1_data),
     .s1_term_o        (s1_term),
@@ -253,6 +265,8 @@ module ufr #(
   // S2: aligner with CRC
   logic         s2_valid;
   logic [2:0]   s2_port;
+  logic [7:0]   s2_select;
+  logic [7:0]   s2_claim;
   logic         s2_start;
   logic [47:0]  s2_start_info;
   logic         s2_write;
@@ -262,7 +276,6 @@ module ufr #(
   logic [11:0]  s2_length;
   logic [31:0]  s2_crc;
   logic [55:0]  s2_tail;
-  logic [2:0]   s2_count;
   logic         s2_burst_end;
   logic         s2_abort;
   logic [2:0]   s2_cause;
@@ -274,6 +287,7 @@ module ufr #(
     .max_length_i   (cfg_max_length),
     .s1_valid_i     (s1_valid),
     .s1_port_i      (s1_port),
+    .s1_select_i    (s1_select),
     .s1_start_i     (s1_start),
     .s1_data_i      (s1_data),
     .s1_term_i      (s1_term),
@@ -284,6 +298,8 @@ module ufr #(
     .s1_payload_i   (s1_payload),
     .s2_valid_o     (s2_valid),
     .s2_port_o      (s2_port),
+    .s2_select_o    (s2_select),
+    .s2_claim_o     (s2_claim),
     .s2_start_o     (s2_start),
     .s2_start_info_o(s2_start_info),
     .s2_write_o     (s2_write),
@@ -293,7 +309,6 @@ module ufr #(
     .s2_length_o    (s2_length),
     .s2_crc_o       (s2_crc),
     .s2_tail_o      (s2_tail),
-    .s2_count_o     (s2_count),
     .s2_burst_end_o (s2_burst_end),
     .s2_abort_o     (s2_abort),
     .s2_cause_o     (s2_cause),
@@ -329,6 +344,8 @@ module ufr #(
     .rst_ni           (rst_core_n),
     .s2_valid_i       (s2_valid),
     .s2_port_i        (s2_port),
+    .s2_select_i      (s2_select),
+    .s2_claim_i       (s2_claim),
     .s2_start_i       (s2_start),
     .s2_start_info_i  (s2_start_info),
     .s2_write_i       (s2_write),
@@ -338,7 +355,6 @@ module ufr #(
     .s2_length_i      (s2_length),
     .s2_crc_i         (s2_crc),
     .s2_tail_i        (s2_tail),
-    .s2_count_i       (s2_count),
     .s2_burst_end_i   (s2_burst_end),
     .s2_abort_i       (s2_abort),
     .s2_cause_i       (s2_cause),
@@ -454,7 +470,7 @@ module ufr #(
   ufr_axil u_axil (
     .clk_i            (clk_ctrl_i),
     .rst_ni           (rst_ctrl_n),
-    .core_rst_ni      (rst_core_n),
+    .core_rst_ni      (rst_host_n),
     .s_axil_awvalid_i (s_axil_awvalid_i),
     .s_axil_awready_o (s_axil_awready_o),
     .s_axil_awaddr_i  (s_axil_awaddr_i),

@@ -1,0 +1,54 @@
+// LLID table
+
+module ufr_sram_llid (
+  input  logic        clk_i,
+  input  logic        rst_ni,
+  input  logic        req_i,
+  input  logic        we_i,
+  input  logic        clear_i,
+  input  logic [7:0]  addr_i,
+  input  logic [31:0] wdata_i,
+  output logic [31:0] rd_data_o
+);
+
+  logic        ce_q;
+  logic        we_q;
+  logic [7:0]  addr_q;
+  logic [31:0] wdata_q;
+
+  // Register the access beside the macro
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      ce_q <= 1'b0;
+    end else begin
+      ce_q <= req_i;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (req_i) begin
+      we_q   <= we_i;
+      addr_q <= addr_i;
+    end
+  end
+
+  // Take the write data, or zero for a clear
+  //
+  // A write always comes with a request, so the data register follows the
+  // write enable alone and stays off the path of the request decision.
+  always_ff @(posedge clk_i) begin
+    if (we_i) begin
+      wdata_q <= clear_i ? '0 : wdata_i;
+    end
+  end
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (rd_data_o),
+    .addr_in (addr_q),
+    .we_in   (we_q),
+    .wd_in   (wdata_q),
+    .clk     (clk_i),
+    .ce_in   (ce_q)
+  );
+
+endmodule
