@@ -71,13 +71,27 @@
   ],
   "bench": {
     "top": "ufr_tb",
-    "files": [],
+    "files": [
+      "tb/ufr_ref_pkg.sv",
+      "tb/ufr_traffic_pkg.sv",
+      "tb/ufr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=sustained"
+      "+test=sustained",
+      "+test=idle",
+      "+test=errors",
+      "+test=overflow",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_lane",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=mix",
+      "+test=first_frame"
     ]
   },
   "spec": "doc/interface.rst",
@@ -89,9 +103,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/common.tcl",
     "sdc": [
-      "constraints/ufr_func.sdc"
+      "constraints/ufr_func.sdc",
+      "constraints/ufr_shift.sdc"
     ]
   },
   "goal": {

@@ -220,8 +220,9 @@ IEEE Std 802.3 Clause 49, with the 10G-EPON preamble of Clause 76.
 A frame is the data between a start block and the next terminate block. Its
 first octet (the first octet of the destination address) is octet 0 of the
 data block after the start block, so every frame begins eight-octet aligned.
-Inside a frame only data blocks and one terminate block are accepted. Idle,
-error and other blocks outside a frame are ignored.
+Inside a frame only data blocks and one terminate block are accepted. Every
+block outside a frame, a data or terminate block after a dropped start
+included, is ignored and counted nowhere.
 
 Codewords and bursts
 ~~~~~~~~~~~~~~~~~~~~
@@ -380,8 +381,9 @@ because MPCP discovery frames come from ONUs that have no entry yet.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core takes one block per cycle. With ``pb_ready_i`` high and no earlier
-frame waiting in the drain, the first beat of a frame is valid 9 cycles
+The core takes one block per cycle. With ``pb_ready_i`` high, no earlier
+frame waiting in the drain, and no register access to the port's LLID table
+or counter bank under way, the first beat of a frame is valid 9 cycles
 after the core pops its terminate block from the lane FIFO, against the
 specification's limit of 13. At the pins, the FIFO adds at most 11 core
 cycles from the falling lane clock edge that completes the terminate word to
@@ -518,7 +520,8 @@ Access rules
   the write is served first.
 - A write with any strobe low is not performed and is answered with SLVERR.
   An address that is not in the table is answered with SLVERR, with read data
-  zero. A write to a read-only register is ignored and answered with OKAY.
+  zero. A write to a read-only or read-clear register is ignored and
+  answered with OKAY.
 - Accesses to ``LLID_ENTRY``, ``COUNT_FRAMES`` and ``COUNT_FRAMES_CLEAR``
   wait while ``STATUS`` shows clear busy, and then for the drain's use of the
   same memory, so their response comes later than that of other registers.
@@ -585,6 +588,8 @@ reset.
    * - Core
      - Clears the pipeline, the descriptor queues, the bank pointers, the
        registers and the drop counters, and loses every frame in the block.
+       A frame that is part-way out on the stream ends there, without its
+       last beat.
        ``pb_valid_o`` stays low, and the AXI4-Lite ready outputs stay low. A
        transaction that was accepted is answered with SLVERR and read data
        zero. Both lane FIFOs are held empty and drop every word. After

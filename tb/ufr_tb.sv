@@ -1,0 +1,1820 @@
+// Frame reassembly testbench
+
+module ufr_tb;
+
+  import ufr_ref_pkg::*;
+  import ufr_traffic_pkg::*;
+
+  // Clocks and resets
+  realtime     core_period = 0.709;
+  realtime     core_high = 0.354;
+  realtime     core_low = 0.355;
+  realtime     lane_half[2] = '{0.8, 0.8};
+  realtime     lane_offset[2] = '{0.2371, 0.5913};
+  bit          clocks_go = 0;
+  logic        clk_core = 0;
+  logic        clk_ctrl = 0;
+  logic [1:0]  lane_clk = '0;
+  logic        rst_core_n = 0;
+  logic        rst_ctrl_n = 0;
+  logic [1:0]  rst_lane_n = '0;
+
+  // Lane pins
+  logic [35:0] lane_pins[2] = '{36'h0, 36'h0};
+
+  // Stream and time pins
+  logic        pb_ready = 0;
+  logic [31:0] mpcp_time = '0;
+
+  // AXI4-Lite master
+  logic        axi_awvalid = 0;
+  logic [11:0] axi_awaddr = '0;
+  logic        axi_wvalid = 0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0]  axi_wstrb = '0;
+  logic        axi_bready = 1;
+  logic        axi_arvalid = 0;
+  logic [11:0] axi_araddr = '0;
+  logic        axi_rready = 1;
+
+  // Outputs
+  logic         s_axil_awready_o;
+  logic         s_axil_wready_o;
+  logic         s_axil_bvalid_o;
+  logic [1:0]   s_axil_bresp_o;
+  logic         s_axil_arready_o;
+  logic         s_axil_rvalid_o;
+  logic [31:0]  s_axil_rdata_o;
+  logic [1:0]   s_axil_rresp_o;
+  logic         irq_o;
+  logic         pb_valid_o;
+  logic [127:0] pb_data_o;
+  logic         pb_sop_o;
+  logic         pb_eop_o;
+  logic [3:0]   pb_empty_o;
+  logic [2:0]   pb_port_o;
+  logic [15:0]  pb_llid_o;
+  logic [7:0]   pb_queue_o;
+  logic [3:0]   pb_status_o;
+  logic [31:0]  pb_time_o;
+  logic [15:0]  scan_out_o;
+
+  ufr dut (
+    .clk_core_i       (clk_core),
+    .rst_core_ni      (rst_core_n),
+    .clk_ctrl_i       (clk_ctrl),
+    .rst_ctrl_ni      (rst_ctrl_n),
+    .s_axil_awvalid_i (axi_awvalid),
+    .s_axil_awready_o (s_axil_awready_o),
+    .s_axil_awaddr_i  (axi_awaddr),
+    .s_axil_awprot_i  (3'b000),
+    .s_axil_wvalid_i  (axi_wvalid),
+    .s_axil_wready_o  (s_axil_wready_o),
+    .s_axil_wdata_i   (axi_wdata),
+    .s_axil_wstrb_i   (axi_wstrb),
+    .s_axil_bvalid_o  (s_axil_bvalid_o),
+    .s_axil_bready_i  (axi_bready),
+    .s_axil_bresp_o   (s_axil_bresp_o),
+    .s_axil_arvalid_i (axi_arvalid),
+    .s_axil_arready_o (s_axil_arready_o),
+    .s_axil_araddr_i  (axi_araddr),
+    .s_axil_arprot_i  (3'b000),
+    .s_axil_rvalid_o  (s_axil_rvalid_o),
+    .s_axil_rready_i  (axi_rready),
+    .s_axil_rdata_o   (s_axil_rdata_o),
+    .s_axil_rresp_o   (s_axil_rresp_o),
+    .irq_o            (irq_o),
+    .mpcp_time_i      (mpcp_time),
+    .lane0_clk_i      (lane_clk[0]),
+    .rst_lane0_ni     (rst_lane_n[0]),
+    .lane0_data_i     (lane_pins[0]),
+    .lane1_clk_i      (lane_clk[1]),
+    .rst_lane1_ni     (rst_lane_n[1]),
+    .lane1_data_i     (lane_pins[1]),
+    .pb_valid_o       (pb_valid_o),
+    .pb_ready_i       (pb_ready),
+    .pb_data_o        (pb_data_o),
+    .pb_sop_o         (pb_sop_o),
+    .pb_eop_o         (pb_eop_o),
+    .pb_empty_o       (pb_empty_o),
+    .pb_port_o        (pb_port_o),
+    .pb_llid_o        (pb_llid_o),
+    .pb_queue_o       (pb_queue_o),
+    .pb_status_o      (pb_status_o),
+    .pb_time_o        (pb_time_o),
+    .scan_en_i        (1'b0),
+    .scan_mode_i      (1'b0),
+    .scan_in_i        (16'h0000),
+    .scan_out_o       (scan_out_o)
+  );
+
+  // Model and traffic
+  ufr_model       model;
+  ufr_port_source sources[PORTS];
+  string          test_name = "";
+
+  // Toggle the control clock on core rising edges
+  initial begin
+    wait (clocks_go);
+    #(1.0);
+    forever begin
+      clk_core = 1;
+      clk_ctrl = ~clk_ctrl;
+      #(core_high);
+      clk_core = 0;
+      #(core_low);
+    end
+  end
+
+  // Run lane clocks from their own phases
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_clock
+    initial begin
+      wait (clocks_go);
+      #(lane_offset[lane]);
+      forever begin
+        lane_clk[lane] = ~lane_clk[lane];
+        #(lane_half[lane]);
+      end
+    end
+  end
+
+  // Count core cycles and drive MPCP time
+  longint      core_cycles = 0;
+  logic [31:0] mpcp_base = '0;
+  bit          mpcp_per_cycle = 1;
+  int          time_window = 24;
+
+  function automatic logic [31:0] mpcp_value(longint cycle);
+    if (mpcp_per_cycle) return mpcp_base + 32'(cycle);
+    return mpcp_base + 32'($rtoi(real'(cycle) * core_period / 16.0));
+  endfunction
+
+  always @(posedge clk_core) core_cycles <= core_cycles + 1;
+
+  always @(negedge clk_core) mpcp_time <= mpcp_value(core_cycles);
+
+  // Lane scheduler state
+  lane_word_t lane_raw[2][$];
+  bit         schedule_on[2] = '{0, 0};
+  bit         lane_intake[2] = '{1, 1};
+  bit         lane_garbage = 1;
+  bit         schedule_cyclic = 0;
+  int         gap_percent = 0;
+  int         run_max = 6;
+  int         backlog_percent = 0;
+  int         run_port[2] = '{0, 4};
+  int         run_left[2] = '{0, 0};
+  bit         counting = 0;
+  longint     window_words = 0;
+  longint     lane_words[2] = '{0, 0};
+  int         uncertain_words[2] = '{0, 0};
+
+  function automatic lane_word_t idle_word();
+    lane_word_t word;
+    word = '0;
+    if (lane_garbage) begin
+      word = {$urandom, $urandom, $urandom};
+      word.valid = 0;
+    end
+    return word;
+  endfunction
+
+  function automatic int pick_run();
+    if (backlog_percent > 0 && $urandom_range(99) < backlog_percent) return $urandom_range(150, 40);
+    return $urandom_range(run_max, 1);
+  endfunction
+
+  // Pick the next lane word
+  function automatic lane_word_t next_word(int lane);
+    lane_word_t word;
+    int         start;
+    if (lane_raw[lane].size() > 0) return lane_raw[lane].pop_front();
+    if (!schedule_on[lane]) return idle_word();
+    if (gap_percent > 0 && $urandom_range(99) < gap_percent) return idle_word();
+    if (run_left[lane] > 0 && sources[run_port[lane]].take(word)) begin
+      run_left[lane]--;
+      return word;
+    end
+    start = schedule_cyclic ? (run_port[lane] + 1) % 4 : $urandom_range(3);
+    for (int step = 0; step < 4; step++) begin
+      int port;
+      port = lane * 4 + (start + step) % 4;
+      if (sources[port].take(word)) begin
+        run_port[lane] = port;
+        run_left[lane] = schedule_cyclic ? 0 : pick_run() - 1;
+        return word;
+      end
+    end
+    return idle_word();
+  endfunction
+
+  // Hand complete lane words to the model
+  function automatic void lane_word_done(int lane, lane_word_t word);
+    if (!word.valid) return;
+    lane_words[lane]++;
+    if (counting) window_words++;
+
+    // Count blocks sent during a reset release as maybe unaligned, because the FIFO may still drop them.
+    if (uncertain_words[lane] > 0) begin
+      uncertain_words[lane]--;
+      model.count_high[lane * 4 + int'(word.port)][CNT_UNALIGNED]++;
+      return;
+    end
+    if (lane_intake[lane]) begin
+      model.lane_word(lane, word, $realtime, mpcp_value(core_cycles - 1), mpcp_value(core_cycles + time_window));
+    end
+  endfunction
+
+  // Drive each half midway between lane clock edges
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_driver
+    lane_word_t word;
+    initial begin
+      word = '0;
+      wait (clocks_go);
+      forever begin
+        @(posedge lane_clk[lane]);
+        #(lane_half[lane] / 2);
+        lane_pins[lane] = word[35:0];
+        @(negedge lane_clk[lane]);
+        lane_word_done(lane, word);
+        #(lane_half[lane] / 2);
+        word = next_word(lane);
+        lane_pins[lane] = word[71:36];
+      end
+    end
+  end
+
+  function automatic bit lanes_empty();
+    if (lane_raw[0].size() > 0 || lane_raw[1].size() > 0) return 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (sources[port].blocks.size() > 0) return 0;
+      if (sources[port].refill && sources[port].frames_left != 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Choose pb_ready_i
+  bit          monitor_on = 0;
+  bit          core_in_reset = 0;
+  bit          stream_hold = 0;
+  bit          ready_pattern = 0;
+  int          ready_random = 0;
+  int          stall_left = 0;
+  bit          beat_stalled = 0;
+  int          beat_position = 0;
+  int          frames_started = 0;
+  int          frame_stall_position = -1;
+  int          frame_stall_length = 0;
+  bit [49:0]   stall_seen = '0;
+  bit          held = 0;
+  logic [197:0] held_bits = '0;
+  bit          valid_waiting = 0;
+  realtime     first_valid = 0;
+
+  function automatic bit ready_choice();
+    if (stream_hold) return 0;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 0;
+    end
+    if (ready_pattern && pb_valid_o === 1'b1 && !beat_stalled) begin
+      int position;
+      int frame;
+      position = (pb_sop_o === 1'b1) ? 0 : beat_position;
+      frame = (pb_sop_o === 1'b1) ? frames_started : frames_started - 1;
+      beat_stalled = 1;
+      if (position == frame % 5) begin
+        frame_stall_position = position;
+        frame_stall_length = 1 + (frame / 5) % 5;
+        stall_left = frame_stall_length - 1;
+        return 0;
+      end
+    end
+    if (ready_random > 0 && $urandom_range(99) < ready_random) return 0;
+    return 1;
+  endfunction
+
+  function automatic void stream_sample(bit ready);
+    logic [197:0] bits;
+    bits = {pb_valid_o, pb_data_o, pb_sop_o, pb_eop_o, pb_empty_o, pb_port_o, pb_llid_o, pb_queue_o, pb_status_o,
+            pb_time_o};
+    if (!monitor_on) begin
+      held = 0;
+      valid_waiting = 0;
+      return;
+    end
+    if (core_in_reset) begin
+      if (pb_valid_o !== 1'b0) model.error("stream: pb_valid_o is not low during a core reset");
+      held = 0;
+      valid_waiting = 0;
+      return;
+    end
+    if ($isunknown(pb_valid_o)) model.error("stream: pb_valid_o is unknown");
+    if (held && bits !== held_bits) model.error("stream: outputs changed while pb_ready_i was low");
+    held = 0;
+    if (pb_valid_o !== 1'b1) begin
+      valid_waiting = 0;
+      return;
+    end
+    if ($isunknown(bits)) model.error("stream: unknown output bits while pb_valid_o is high");
+    if (!valid_waiting) begin
+      first_valid = $realtime;
+      valid_waiting = 1;
+    end
+    if (!ready) begin
+      held = 1;
+      held_bits = bits;
+      return;
+    end
+
+    // Check the beat taken at the next edge
+    model.stream_beat($realtime, first_valid, pb_data_o, pb_sop_o, pb_eop_o, pb_empty_o, pb_port_o, pb_llid_o,
+                      pb_queue_o, pb_status_o, pb_time_o);
+    valid_waiting = 0;
+    beat_stalled = 0;
+    if (pb_sop_o === 1'b1) begin
+      frames_started++;
+      beat_position = 0;
+    end
+    beat_position++;
+    if (pb_eop_o === 1'b1) begin
+      if (frame_stall_position >= 0 && beat_position >= 4 && beat_position <= 5) begin
+        stall_seen[25 * (beat_position - 4) + 5 * frame_stall_position + frame_stall_length - 1] = 1;
+      end
+      frame_stall_position = -1;
+      beat_position = 0;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    bit ready;
+    if (clocks_go) begin
+      ready = ready_choice();
+      stream_sample(ready);
+      pb_ready <= ready;
+      if (!ready) model.last_ready_low = $realtime;
+    end
+  end
+
+  // Hold the stream
+  task automatic stall_begin();
+    stream_hold = 1;
+    model.stall_until = 1.0e12;
+  endtask
+
+  // Keep ready low for a pipeline depth after telling the model, because blocks judged just before assumed the stall.
+  task automatic stall_end();
+    model.stall_until = $realtime + PIPE_CYCLES * core_period;
+    repeat (PIPE_CYCLES + 2) @(posedge clk_core);
+    stream_hold = 0;
+  endtask
+
+  // AXI4-Lite master
+  realtime     axi_accept_time = 0;
+  realtime     axi_response_time = 0;
+  int          axi_timeout = 4000;
+  bit          axi_abort = 0;
+  bit          response_hold = 0;
+  int          response_delay = 0;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    int waited;
+    response = 2'bxx;
+    @(negedge clk_ctrl);
+    axi_awvalid = 1;
+    axi_awaddr = address;
+    axi_wvalid = 1;
+    axi_wdata = value;
+    axi_wstrb = strobe;
+    waited = 0;
+    while (!(s_axil_awready_o === 1'b1 && s_axil_wready_o === 1'b1) && !axi_abort) begin
+      @(negedge clk_ctrl);
+      if (++waited > axi_timeout) begin
+        model.error($sformatf("axi: write to %03h not accepted", address));
+        axi_abort = 1;
+      end
+    end
+    axi_accept_time = $realtime;
+    @(negedge clk_ctrl);
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    if (axi_abort) return;
+
+    // Wait for the response
+    axi_bready = 0;
+    waited = 0;
+    while ((s_axil_bvalid_o !== 1'b1 || response_hold) && !axi_abort) begin
+      @(negedge clk_ctrl);
+      if (++waited > axi_timeout) begin
+        model.error($sformatf("axi: no response to the write of %03h", address));
+        axi_abort = 1;
+      end
+    end
+    if (axi_abort) begin
+      axi_bready = 1;
+      return;
+    end
+    repeat (response_delay) @(negedge clk_ctrl);
+    response = s_axil_bresp_o;
+    axi_bready = 1;
+    axi_response_time = $realtime;
+    note_access(address, value, strobe, 1);
+    @(negedge clk_ctrl);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response);
+    int waited;
+    value = 'x;
+    response = 2'bxx;
+    @(negedge clk_ctrl);
+    axi_arvalid = 1;
+    axi_araddr = address;
+    waited = 0;
+    while (s_axil_arready_o !== 1'b1 && !axi_abort) begin
+      @(negedge clk_ctrl);
+      if (++waited > axi_timeout) begin
+        model.error($sformatf("axi: read of %03h not accepted", address));
+        axi_abort = 1;
+      end
+    end
+    axi_accept_time = $realtime;
+    @(negedge clk_ctrl);
+    axi_arvalid = 0;
+    if (axi_abort) return;
+
+    // Wait for the response
+    axi_rready = 0;
+    waited = 0;
+    while ((s_axil_rvalid_o !== 1'b1 || response_hold) && !axi_abort) begin
+      @(negedge clk_ctrl);
+      if (++waited > axi_timeout) begin
+        model.error($sformatf("axi: no response to the read of %03h", address));
+        axi_abort = 1;
+      end
+    end
+    if (axi_abort) begin
+      axi_rready = 1;
+      return;
+    end
+    repeat (response_delay) @(negedge clk_ctrl);
+    value = s_axil_rdata_o;
+    response = s_axil_rresp_o;
+    axi_rready = 1;
+    axi_response_time = $realtime;
+    note_access(address, value, 4'h0, 0);
+    @(negedge clk_ctrl);
+  endtask
+
+  // Check AXI4-Lite responses
+  // Sample a quarter core period after the master's edge, so the monitor never races the master.
+  bit          axi_check = 0;
+  bit          ctrl_in_reset = 0;
+  bit          write_owed = 0;
+  bit          read_owed = 0;
+  bit          b_held = 0;
+  bit          r_held = 0;
+  logic [33:0] r_held_bits = '0;
+  logic [1:0]  b_held_bits = '0;
+
+  always begin
+    @(negedge clk_ctrl);
+    #(core_period / 4);
+    if (axi_check) begin
+      if ($isunknown({s_axil_awready_o, s_axil_wready_o, s_axil_arready_o, s_axil_bvalid_o, s_axil_rvalid_o,
+                      irq_o})) begin
+        model.error("axi: unknown control output");
+      end
+      if ((core_in_reset || ctrl_in_reset) &&
+          (s_axil_awready_o === 1'b1 || s_axil_wready_o === 1'b1 || s_axil_arready_o === 1'b1)) begin
+        model.error($sformatf("axi: ready output high during a %s reset", core_in_reset ? "core" : "control"));
+      end
+      if (axi_awvalid && axi_wvalid && s_axil_awready_o !== s_axil_wready_o) begin
+        model.error("axi: awready and wready differ");
+      end
+      if (ctrl_in_reset) begin
+        b_held = 0;
+        r_held = 0;
+      end
+      if (b_held && (s_axil_bvalid_o !== 1'b1 || s_axil_bresp_o !== b_held_bits)) begin
+        model.error("axi: write response changed before it was taken");
+      end
+      if (r_held && (s_axil_rvalid_o !== 1'b1 || {s_axil_rresp_o, s_axil_rdata_o} !== r_held_bits)) begin
+        model.error("axi: read response changed before it was taken");
+      end
+      if (s_axil_bvalid_o === 1'b1 && !write_owed) model.error("axi: write response without a request");
+      if (s_axil_rvalid_o === 1'b1 && !read_owed) model.error("axi: read response without a request");
+      b_held = s_axil_bvalid_o === 1'b1 && !axi_bready;
+      r_held = s_axil_rvalid_o === 1'b1 && !axi_rready;
+      b_held_bits = s_axil_bresp_o;
+      r_held_bits = {s_axil_rresp_o, s_axil_rdata_o};
+      if (s_axil_bvalid_o === 1'b1 && axi_bready) write_owed = 0;
+      if (s_axil_rvalid_o === 1'b1 && axi_rready) read_owed = 0;
+      if (axi_awvalid && axi_wvalid && s_axil_awready_o === 1'b1 && s_axil_wready_o === 1'b1) write_owed = 1;
+      if (axi_arvalid && s_axil_arready_o === 1'b1) read_owed = 1;
+    end
+  end
+
+  // Register access helpers
+  // Track table and counter accesses
+  logic [2:0]  table_port = '0;
+
+  function automatic bit table_register(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word == REG_LLID_ENTRY || word == REG_COUNT_FRAMES || word == REG_COUNT_FRAMES_CLEAR;
+  endfunction
+
+  function automatic void note_access(logic [11:0] address, logic [31:0] value, logic [3:0] strobe, bit write);
+    if (write && {address[11:2], 2'b00} == REG_TABLE_INDEX && strobe == 4'hF) table_port = value[10:8];
+    if (table_register(address)) model.table_access(table_port, axi_accept_time, $realtime);
+  endfunction
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [1:0] response;
+    axi_write(address, value, 4'hF, response);
+    if (response !== 2'b00) model.error($sformatf("axi: write of %08h to %03h answered %b", value, address, response));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    axi_read(address, value, response);
+    if (response !== 2'b00) model.error($sformatf("axi: read of %03h answered %b", address, response));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) model.error($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value,
+                                                  expected));
+  endtask
+
+  task automatic set_enable(logic [7:0] mask);
+    reg_write(REG_PORT_ENABLE, {24'h0, mask});
+    for (int port = 0; port < PORTS; port++) model.enable[port] = mask[port];
+  endtask
+
+  task automatic set_max_length(int length);
+    reg_write(REG_MAX_LENGTH, length);
+    model.max_length = length;
+  endtask
+
+  task automatic table_write(int port, int index, logic [31:0] value);
+    logic [1:0] response;
+    reg_write(REG_TABLE_INDEX, {21'h0, 3'(port), 8'(index)});
+    axi_write(REG_LLID_ENTRY, value, 4'hF, response);
+    if (response !== 2'b00) model.error($sformatf("axi: LLID entry write answered %b", response));
+    model.table_write(port, index, value, axi_accept_time, axi_response_time);
+  endtask
+
+  task automatic read_entry(input int port, input int index, input bit clear, output logic [31:0] frames,
+                            output logic [31:0] octets_low, output logic [31:0] octets_high);
+    reg_write(REG_TABLE_INDEX, {21'h0, 3'(port), 8'(index)});
+    reg_read(clear ? REG_COUNT_FRAMES_CLEAR : REG_COUNT_FRAMES, frames);
+    reg_read(REG_COUNT_OCTETS_LO, octets_low);
+    reg_read(REG_COUNT_OCTETS_HI, octets_high);
+  endtask
+
+  task automatic check_entry(int port, int index, bit clear, string where);
+    logic [31:0] frames;
+    logic [31:0] octets_low;
+    logic [31:0] octets_high;
+    read_entry(port, index, clear, frames, octets_low, octets_high);
+    model.check_entry(port, index, frames, octets_low, octets_high, clear, where);
+  endtask
+
+  task automatic read_port_counters(int port, string where);
+    logic [31:0] values[COUNTERS];
+    for (int index = 0; index < COUNTERS; index++) reg_read(port_register(port, 12'(4 * index)), values[index]);
+    model.check_port_counters(port, values, where);
+  endtask
+
+  // Map LLIDs per port
+  // Entries 0 to 3 hit, LLID 4 has no entry and LLID 5 finds entry 0 with another tag.
+  localparam logic [7:0] MISS_QUEUE = 8'hD0;
+
+  function automatic logic [15:0] llid_of(int port, int index);
+    if (index < 4) return {8'(8'h40 + port), 8'(8'h11 * (index + 1) + port)};
+    if (index == 4) return {8'(8'h40 + port), 8'(8'hA0 + port)};
+    return {8'h7F, 8'(8'h11 + port)};
+  endfunction
+
+  function automatic logic [7:0] queue_of(int port, int index);
+    return 8'(port * 16 + index + 1);
+  endfunction
+
+  function automatic logic [31:0] entry_of(int port, int index);
+    return {1'b1, 15'h0, llid_of(port, index)[15:8], queue_of(port, index)};
+  endfunction
+
+  task automatic load_tables();
+    reg_write(REG_DEFAULT_QUEUE, {24'h0, MISS_QUEUE});
+    model.default_queue = MISS_QUEUE;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 4; index++) table_write(port, llid_of(port, index)[7:0], entry_of(port, index));
+    end
+  endtask
+
+  function automatic void mixed_llids(int port);
+    sources[port].llids = {};
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 4; index++) sources[port].llids.push_back(llid_of(port, index));
+    end
+    sources[port].llids.push_back(llid_of(port, 4));
+    sources[port].llids.push_back(llid_of(port, 5));
+  endfunction
+
+  // Bring up the block
+  task automatic release_resets();
+    repeat (16) @(posedge clk_core);
+    rst_core_n = 1;
+    #(0.31);
+    rst_ctrl_n = 1;
+    #(0.23);
+    rst_lane_n[0] = 1;
+    #(0.41);
+    rst_lane_n[1] = 1;
+    repeat (4) @(posedge clk_core);
+    axi_check = 1;
+    monitor_on = 1;
+  endtask
+
+  task automatic wait_clear();
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    value = 32'h1;
+    while (value[0] === 1'b1 || $isunknown(value)) begin
+      reg_read(REG_STATUS, value);
+      if (++polls > 200) begin
+        model.error("clear engine: STATUS never shows the clear ended");
+        break;
+      end
+    end
+    model.irq_must[IRQ_CLEAR] = 1;
+    model.latency_after = $realtime;
+  endtask
+
+  task automatic start_up();
+    release_resets();
+    wait_clear();
+    $display("%s: out of reset, clear done at %0.0f ns", test_name, $realtime);
+  endtask
+
+  task automatic configure(logic [7:0] mask);
+    load_tables();
+    for (int port = 0; port < PORTS; port++) mixed_llids(port);
+    set_enable(mask);
+    $display("%s: tables loaded, ports %02h enabled at %0.0f ns", test_name, mask, $realtime);
+  endtask
+
+  // Traffic helpers
+  task automatic traffic(bit on);
+    for (int port = 0; port < PORTS; port++) sources[port].refill = on;
+    schedule_on[0] = 1;
+    schedule_on[1] = 1;
+  endtask
+
+  task automatic wait_ns(realtime span);
+    #(span);
+  endtask
+
+  task automatic wait_sent(int port);
+    int waited;
+    waited = 0;
+    while (sources[port].blocks.size() > 0) begin
+      @(posedge clk_core);
+      if (++waited > 400000) begin
+        model.error($sformatf("port %0d blocks were never sent", port));
+        break;
+      end
+    end
+    repeat (2 * PIPE_CYCLES) @(posedge clk_core);
+  endtask
+
+  // Wait for lanes and stream to drain
+  task automatic wait_quiet();
+    int quiet;
+    int waited;
+    waited = 0;
+    while (!lanes_empty()) begin
+      @(posedge clk_core);
+      if (++waited > 400000) begin
+        model.error("lanes never emptied");
+        break;
+      end
+    end
+    repeat (2 * PIPE_CYCLES) @(posedge clk_core);
+    quiet = 0;
+    waited = 0;
+    while (quiet < 200) begin
+      @(negedge clk_core);
+      if (pb_valid_o === 1'b1 || model.certain_pending()) quiet = 0;
+      else quiet++;
+      if (++waited > 60000) begin
+        model.error("stream never drained");
+        break;
+      end
+    end
+  endtask
+
+  logic [31:0] overflow_expected = '0;
+
+  // Check counters and registers at the end
+  task automatic final_checks();
+    logic [31:0] value;
+    wait_quiet();
+    model.settle();
+    $display("%s: final register checks at %0.0f ns", test_name, $realtime);
+    for (int port = 0; port < PORTS; port++) begin
+      read_port_counters(port, {test_name, " end"});
+      reg_expect(port_register(port, REG_FREE_WORDS), 32'd256, {test_name, " FREE_WORDS"});
+      reg_expect(port_register(port, REG_QUEUE_LEVEL), 32'd0, {test_name, " QUEUE_LEVEL"});
+    end
+    reg_read(REG_LANE_OVERFLOW, value);
+    if (value !== overflow_expected) begin
+      model.error($sformatf("%s: LANE_OVERFLOW %08h, expected %08h", test_name, value, overflow_expected));
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    model.check_irq(value, {test_name, " end"});
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 4; index++) check_entry(port, llid_of(port, index)[7:0], 0, {test_name, " end"});
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("%s: %0d frames delivered, %0d dropped (%0d of them unpredictable drops), %0d frames timed",
+             test_name, model.frames_delivered, model.frames_dropped, model.frames_unknown_dropped,
+             model.latency_frames);
+    if (model.latency_frames > 0) $display("%s: worst latency %.1f core cycles", test_name, model.latency_worst);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors, first: %s", test_name, model.errors, model.first_error);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  // Shared handshake with forked accesses
+  bit          fork_done = 0;
+  logic [1:0]  fork_response = '0;
+  logic [31:0] fork_value = '0;
+
+  // Run both lanes at peak rate
+  task automatic test_sustained();
+    realtime window_start;
+    realtime window_end;
+    real     cycles;
+    real     load;
+    mpcp_per_cycle = 0;
+    mpcp_base = 32'h0001_0000;
+    start_up();
+    configure(8'hFF);
+    reg_write(REG_IRQ_ENABLE, 32'h0C);
+    backlog_percent = 20;
+    run_max = 6;
+    traffic(1);
+    $display("sustained: both lanes at their peak rate from %0.0f ns", $realtime);
+    wait_ns(1500.0);
+    window_words = 0;
+    counting = 1;
+    window_start = $realtime;
+    for (int step = 1; step <= 5; step++) begin
+      wait_ns(2000.0);
+      $display("sustained: %0d ns into the window, %0d frames delivered", 2000 * step, model.frames_delivered);
+    end
+    counting = 0;
+    window_end = $realtime;
+    cycles = (window_end - window_start) / core_period;
+    load = 100.0 * real'(window_words) / cycles;
+    traffic(0);
+    final_checks();
+    $display("sustained: %0d lane words in %.0f core cycles, window %.0f to %.0f ns", window_words, cycles,
+             window_start, window_end);
+    $display("FIGURE window_start_ns %.0f", window_start);
+    $display("FIGURE window_end_ns %.0f", window_end);
+    $display("FIGURE core_load_pct %.1f", load);
+  endtask
+
+  // Run lane clocks without blocks
+  task automatic test_idle();
+    realtime window_start;
+    realtime window_end;
+    mpcp_per_cycle = 0;
+    lane_garbage = 0;
+    start_up();
+    configure(8'hFF);
+    window_start = $realtime;
+    $display("idle: lanes without blocks from %0.0f ns", $realtime);
+    wait_ns(4000.0);
+    window_end = $realtime;
+    final_checks();
+    $display("FIGURE window_start_ns %.0f", window_start);
+    $display("FIGURE window_end_ns %.0f", window_end);
+  endtask
+
+  // Drain one case and check its port
+  task automatic case_done(int port, string name);
+    string counts;
+    wait_quiet();
+    model.settle();
+    counts = model.count_summary(port);
+    read_port_counters(port, name);
+    $display("errors: %s on port %0d (%s) checked at %0.0f ns", name, port, counts, $realtime);
+  endtask
+
+  // Cause every drop
+  task automatic test_errors();
+    ufr_port_source source;
+    octets_t        octets;
+    logic [31:0]    value;
+    int             rounds;
+    int             seen;
+    start_up();
+    configure(8'hFF);
+    traffic(0);
+
+    // Send unaligned blocks after reset
+    source = sources[5];
+    source.cw_index = 20;
+    source.add_idle(7);
+    void'(source.add_frame(64, llid_of(5, 0), KIND_UNICAST, 0, 1));
+    case_done(5, "unaligned blocks after reset");
+
+    // Corrupt codewords inside and at a start
+    source = sources[0];
+    octets = source.new_frame(300, KIND_UNICAST, 0);
+    source.add_start(llid_of(0, 0));
+    source.add_data(octets, 0);
+    source.mark_next_uncorrectable();
+    for (int block = 1; block < 37; block++) source.add_data(octets, 8 * block);
+    source.add_terminate(octets);
+    source.pad_codeword();
+    void'(source.add_frame(64, llid_of(0, 1), KIND_GROUP, 0, 0));
+    source.pad_codeword();
+    source.mark_next_uncorrectable();
+    void'(source.add_frame(64, llid_of(0, 2), KIND_UNICAST, 0, 0));
+    source.pad_codeword();
+    void'(source.add_frame(70, llid_of(0, 3), KIND_UNICAST, 0, 1));
+    case_done(0, "uncorrectable codewords");
+
+    // Send a bad FCS
+    source = sources[1];
+    void'(source.add_frame(100, llid_of(1, 0), KIND_UNICAST, 1, 0));
+    source.add_idle(1);
+    void'(source.add_frame(64, llid_of(1, 1), KIND_CONTROL, 0, 1));
+    case_done(1, "FCS error");
+
+    // Send runts
+    void'(source.add_frame(60, llid_of(1, 2), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    void'(source.add_frame(63, llid_of(1, 2), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    void'(source.add_frame(64, llid_of(1, 3), KIND_VLAN, 0, 1));
+    case_done(1, "runt frames");
+
+    // Send oversize frames at two limits
+    source = sources[2];
+    void'(source.add_frame(2001, llid_of(2, 0), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    void'(source.add_frame(2000, llid_of(2, 1), KIND_UNICAST, 0, 1));
+    case_done(2, "oversize at 2000");
+    set_max_length(100);
+    void'(source.add_frame(100, llid_of(2, 2), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    void'(source.add_frame(101, llid_of(2, 2), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    void'(source.add_frame(120, llid_of(2, 3), KIND_UNICAST, 0, 1));
+    case_done(2, "oversize at 100");
+    set_max_length(DEFAULT_MAX_LENGTH);
+
+    // Start a codeword early
+    void'(source.add_frame(70, llid_of(2, 0), KIND_UNICAST, 0, 0));
+    octets = source.new_frame(200, KIND_UNICAST, 0);
+    source.add_start(llid_of(2, 1));
+    for (int block = 0; block < 6; block++) source.add_data(octets, 8 * block);
+    source.early_codeword_start();
+    source.add_idle(1);
+    void'(source.add_frame(80, llid_of(2, 2), KIND_UNICAST, 0, 1));
+    case_done(2, "early codeword start");
+
+    // Leave out a codeword start
+    source = sources[3];
+    source.add_idle(20);
+    octets = source.new_frame(100, KIND_UNICAST, 0);
+    source.add_start(llid_of(3, 0));
+    for (int block = 0; block < 6; block++) source.add_data(octets, 8 * block);
+    source.missing_codeword_start();
+    for (int block = 6; block < 12; block++) source.add_data(octets, 8 * block);
+    source.add_terminate(octets);
+    source.pad_codeword();
+    void'(source.add_frame(64, llid_of(3, 1), KIND_UNICAST, 0, 1));
+    case_done(3, "missing codeword start");
+
+    // End a burst inside a frame
+    source = sources[4];
+    octets = source.new_frame(200, KIND_UNICAST, 0);
+    source.add_start(llid_of(4, 0));
+    for (int block = 0; block < 5; block++) source.add_data(octets, 8 * block);
+    source.end_burst();
+    void'(source.add_frame(64, llid_of(4, 1), KIND_UNICAST, 0, 1));
+    case_done(4, "burst end inside a frame");
+
+    // Start a frame inside a frame
+    source = sources[6];
+    octets = source.new_frame(200, KIND_UNICAST, 0);
+    source.add_start(llid_of(6, 0));
+    for (int block = 0; block < 5; block++) source.add_data(octets, 8 * block);
+    void'(source.add_frame(90, llid_of(6, 1), KIND_GROUP, 0, 1));
+    case_done(6, "start inside a frame");
+
+    // Put error blocks inside frames
+    source = sources[7];
+    for (int variant = 0; variant < 3; variant++) begin
+      octets = source.new_frame(150, KIND_UNICAST, 0);
+      source.add_start(llid_of(7, variant));
+      for (int block = 0; block < 4; block++) source.add_data(octets, 8 * block);
+      if (variant == 0) source.add_error_block();
+      if (variant == 1) source.add_bad_header();
+      if (variant == 2) source.add_ordered_set();
+      for (int block = 4; block < 18; block++) source.add_data(octets, 8 * block);
+      source.add_terminate(octets);
+      source.add_idle(1);
+      void'(source.add_frame(64, llid_of(7, 3), KIND_UNICAST, 0, 0));
+      source.add_idle(1);
+    end
+    source.end_burst();
+    case_done(7, "error blocks inside frames");
+
+    // Put an idle inside a frame
+    source = sources[4];
+    octets = source.new_frame(120, KIND_UNICAST, 0);
+    source.add_start(llid_of(4, 2));
+    for (int block = 0; block < 3; block++) source.add_data(octets, 8 * block);
+    source.add_idle(1);
+    for (int block = 3; block < 15; block++) source.add_data(octets, 8 * block);
+    source.add_terminate(octets);
+    source.add_idle(1);
+    void'(source.add_frame(64, llid_of(4, 3), KIND_UNICAST, 0, 1));
+    case_done(4, "idle inside a frame");
+
+    // Disable the port at the start
+    set_enable(8'hDF);
+    source = sources[5];
+    void'(source.add_frame(64, llid_of(5, 1), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    wait_sent(5);
+    set_enable(8'hFF);
+    void'(source.add_frame(64, llid_of(5, 2), KIND_UNICAST, 0, 1));
+    case_done(5, "port disabled at the start");
+
+    // Disable the port inside a frame
+    source = sources[6];
+    octets = source.new_frame(300, KIND_UNICAST, 0);
+    source.add_start(llid_of(6, 2));
+    for (int block = 0; block < 10; block++) source.add_data(octets, 8 * block);
+    wait_sent(6);
+    set_enable(8'hBF);
+    for (int block = 10; block < 37; block++) source.add_data(octets, 8 * block);
+    source.add_terminate(octets);
+    source.add_idle(1);
+    wait_sent(6);
+    set_enable(8'hFF);
+    void'(source.add_frame(64, llid_of(6, 3), KIND_UNICAST, 0, 1));
+    case_done(6, "port disabled inside a frame");
+
+    // Fill the bank of port 3
+    // The long frame finds 40 free words, and the short one behind it must fit.
+    $display("errors: bank full on port 3, stream held");
+    stall_begin();
+    source = sources[3];
+    void'(source.add_frame(1500, llid_of(3, 0), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    void'(source.add_frame(1500, llid_of(3, 1), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    void'(source.add_frame(448, llid_of(3, 2), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    wait_sent(3);
+    reg_expect(port_register(3, REG_FREE_WORDS), 32'd40, "bank full: FREE_WORDS before the long frame");
+    void'(source.add_frame(1600, llid_of(3, 3), KIND_UNICAST, 0, 0));
+    source.add_idle(1);
+    void'(source.add_frame(64, llid_of(3, 0), KIND_VLAN, 0, 1));
+    wait_sent(3);
+    reg_expect(port_register(3, REG_FREE_WORDS), 32'd36, "bank full: FREE_WORDS after the short frame");
+    stall_end();
+    case_done(3, "bank full");
+    reg_expect(port_register(3, REG_FREE_WORDS), 32'd256, "bank full: FREE_WORDS after the drain");
+
+    // Fill the queue of port 2
+    // The good frame starts right after the terminate that is rolled back.
+    $display("errors: queue full on port 2, stream held");
+    stall_begin();
+    source = sources[2];
+    value = '0;
+    rounds = 0;
+    while (value < DESC_ENTRIES && rounds < 40) begin
+      model.queue_override[2] = 0;
+      void'(source.add_frame(64, llid_of(2, rounds % 4), KIND_UNICAST, 0, 0));
+      source.add_idle(1);
+      wait_sent(2);
+      reg_read(port_register(2, REG_QUEUE_LEVEL), value);
+      if (value > DESC_ENTRIES) model.error($sformatf("queue full: QUEUE_LEVEL %0d above %0d", value, DESC_ENTRIES));
+      rounds++;
+    end
+    repeat (100) @(posedge clk_core);
+    reg_expect(port_register(2, REG_QUEUE_LEVEL), DESC_ENTRIES, "queue full: QUEUE_LEVEL while held");
+    $display("errors: queue of port 2 full after %0d frames", rounds);
+    model.queue_override[2] = 1;
+    seen = model.terminates_seen[2];
+    void'(source.add_frame(64, llid_of(2, 0), KIND_UNICAST, 0, 0));
+    void'(source.add_frame(1000, llid_of(2, 1), KIND_GROUP, 0, 1));
+    while (model.terminates_seen[2] == seen) @(posedge clk_core);
+    stall_end();
+    case_done(2, "queue full");
+
+    traffic(0);
+    final_checks();
+  endtask
+
+  // Overflow the lane FIFOs
+  task automatic test_overflow();
+    realtime     phase_start;
+    realtime     phase_end;
+    longint      words_before[2];
+    logic [31:0] value;
+    start_up();
+    configure(8'hFF);
+    reg_write(REG_IRQ_ENABLE, 32'h03);
+
+    // Run lane 0 alone
+    for (int port = 0; port < 4; port++) sources[port].refill = 1;
+    schedule_on[0] = 1;
+    schedule_on[1] = 1;
+    $display("overflow: lane 0 alone at %.1f ns from %0.0f ns", 2 * lane_half[0], $realtime);
+    wait_ns(1500.0);
+    for (int port = 0; port < 4; port++) sources[port].refill = 0;
+    wait_quiet();
+    reg_expect(REG_LANE_OVERFLOW, 32'h0, "overflow: one lane");
+
+    // Overfeed both lanes
+    for (int port = 0; port < PORTS; port++) model.chaos_begin(port);
+    words_before = lane_words;
+    phase_start = $realtime;
+    traffic(1);
+    $display("overflow: both lanes from %0.0f ns", $realtime);
+    wait_ns(2000.0);
+    for (int port = 0; port < PORTS; port++) begin
+      sources[port].refill = 0;
+      sources[port].restart();
+    end
+    phase_end = $realtime;
+    repeat (200) @(posedge clk_core);
+
+    // Close every burst and read the damage
+    for (int port = 0; port < PORTS; port++) begin
+      sources[port].add_idle(1);
+      sources[port].end_burst();
+    end
+    wait_quiet();
+    model.settle();
+    for (int port = 0; port < PORTS; port++) read_port_counters(port, "overflow");
+    reg_read(REG_LANE_OVERFLOW, value);
+    for (int lane = 0; lane < 2; lane++) begin
+      real expected;
+      real dropped;
+      expected = real'(lane_words[lane] - words_before[lane]) - (phase_end - phase_start) / (2 * core_period);
+      dropped = real'(value[16 * lane +: 16]);
+      $display("overflow: lane %0d dropped %0.0f words, about %0.0f expected", lane, dropped, expected);
+      if (dropped < 0.85 * expected - 24 || dropped > 1.15 * expected + 24) begin
+        model.error($sformatf("overflow: lane %0d LANE_OVERFLOW %0.0f, expected about %0.0f", lane, dropped, expected));
+      end
+    end
+    model.irq_must[IRQ_OVERFLOW0] = 1;
+    model.irq_must[IRQ_OVERFLOW1] = 1;
+    reg_read(REG_IRQ_STATUS, value);
+    model.check_irq(value, "overflow");
+    if (irq_o !== 1'b1) model.error("overflow: irq_o is not high with overflow bits set and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    model.clear_irq(5'h1F);
+    repeat (8) @(posedge clk_ctrl);
+    if (irq_o !== 1'b0) model.error("overflow: irq_o still high after IRQ_STATUS was cleared");
+    reg_expect(REG_LANE_OVERFLOW, 32'h0, "overflow: LANE_OVERFLOW after its read");
+    for (int port = 0; port < PORTS; port++) model.chaos_end(port);
+
+    // Run each lane alone again
+    for (int lane = 1; lane >= 0; lane--) begin
+      for (int port = 4 * lane; port < 4 * lane + 4; port++) sources[port].refill = 1;
+      $display("overflow: lane %0d alone from %0.0f ns", lane, $realtime);
+      wait_ns(1000.0);
+      for (int port = 4 * lane; port < 4 * lane + 4; port++) sources[port].refill = 0;
+      wait_quiet();
+    end
+    final_checks();
+  endtask
+
+  // Apply the core reset alone
+  task automatic core_reset_assert();
+    rst_core_n = 0;
+    lane_intake[0] = 0;
+    lane_intake[1] = 0;
+    repeat (4) @(posedge clk_core);
+    core_in_reset = 1;
+    model.reset_all();
+    held = 0;
+    valid_waiting = 0;
+  endtask
+
+  task automatic core_reset_release();
+    core_in_reset = 0;
+    rst_core_n = 1;
+  endtask
+
+  task automatic test_reset_core();
+    logic [1:0] response;
+    start_up();
+    configure(8'hFF);
+    traffic(1);
+    wait_ns(1000.0);
+
+    // Reset during traffic with a write waiting
+    $display("reset_core: reset in mid-traffic, write waiting through it, at %0.0f ns", $realtime);
+    core_reset_assert();
+    fork_done = 0;
+    fork
+      begin
+        axi_write(REG_DEFAULT_QUEUE, 32'h5A, 4'hF, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    repeat (30) @(posedge clk_core);
+    if (fork_done) model.error("reset_core: a write was answered during the core reset");
+    core_reset_release();
+    while (!fork_done) @(posedge clk_core);
+    if (fork_response !== 2'b00) model.error($sformatf("reset_core: write after the reset answered %b", fork_response));
+    reg_expect(REG_STATUS, 32'h1, "reset_core: STATUS during the clear");
+    reg_expect(REG_DEFAULT_QUEUE, 32'h5A, "reset_core: write served after the reset");
+    reg_expect(REG_PORT_ENABLE, 32'h0, "reset_core: PORT_ENABLE after the reset");
+    reg_expect(REG_LANE_OVERFLOW, 32'h0, "reset_core: lane words during the reset are not counted");
+
+    // Reset during a waiting table write
+    $display("reset_core: reset with a table write waiting for the clear, at %0.0f ns", $realtime);
+    reg_write(REG_TABLE_INDEX, 32'h105);
+    fork_done = 0;
+    fork
+      begin
+        axi_write(REG_LLID_ENTRY, 32'h8000_4201, 4'hF, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    while (!write_owed && !fork_done) @(posedge clk_core);
+    if (fork_done) model.error("reset_core: table write did not wait for the clear");
+    core_reset_assert();
+    while (!fork_done) @(posedge clk_core);
+    if (fork_response !== 2'b10) begin
+      model.error($sformatf("reset_core: accepted write answered %b across a core reset, expected SLVERR",
+                            fork_response));
+    end
+    repeat (10) @(posedge clk_core);
+    core_reset_release();
+
+    // Reset during a waiting table read
+    $display("reset_core: reset with a table read waiting for the clear, at %0.0f ns", $realtime);
+    fork_done = 0;
+    fork
+      begin
+        axi_read(REG_LLID_ENTRY, fork_value, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    while (!read_owed && !fork_done) @(posedge clk_core);
+    if (fork_done) model.error("reset_core: table read did not wait for the clear");
+    core_reset_assert();
+    while (!fork_done) @(posedge clk_core);
+    if (fork_response !== 2'b10 || fork_value !== 32'h0) begin
+      model.error($sformatf("reset_core: accepted read answered %b with %08h across a core reset, expected SLVERR and 0",
+                            fork_response, fork_value));
+    end
+    repeat (10) @(posedge clk_core);
+    core_reset_release();
+
+    // Reset with a read response untaken
+    $display("reset_core: reset with a read response not taken, at %0.0f ns", $realtime);
+    response_hold = 1;
+    fork_done = 0;
+    fork
+      begin
+        axi_read(REG_ID, fork_value, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    while (s_axil_rvalid_o !== 1'b1) @(posedge clk_core);
+    core_reset_assert();
+    repeat (20) @(posedge clk_core);
+    response_hold = 0;
+    while (!fork_done) @(posedge clk_core);
+    if (fork_response !== 2'b00 || fork_value !== ID_VALUE) begin
+      model.error($sformatf("reset_core: presented read response became %b %08h", fork_response, fork_value));
+    end
+
+    // Release and access in the first cycle
+    schedule_on[0] = 0;
+    schedule_on[1] = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      sources[port].refill = 0;
+      sources[port].restart();
+    end
+    repeat (20) @(posedge clk_core);
+    core_reset_release();
+    reg_expect(REG_PORT_ENABLE, 32'h0, "reset_core: first access after the reset");
+    reg_expect(REG_STATUS, 32'h1, "reset_core: STATUS in the clear");
+    wait_clear();
+    lane_intake[0] = 1;
+    lane_intake[1] = 1;
+    configure(8'hFF);
+    traffic(1);
+    $display("reset_core: traffic again from %0.0f ns", $realtime);
+    wait_ns(1500.0);
+    traffic(0);
+    final_checks();
+  endtask
+
+  // Apply the control reset alone
+  task automatic ctrl_reset_assert();
+    rst_ctrl_n = 0;
+    repeat (3) @(posedge clk_ctrl);
+    ctrl_in_reset = 1;
+    axi_abort = 1;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    write_owed = 0;
+    read_owed = 0;
+  endtask
+
+  task automatic ctrl_reset_release();
+    while (!fork_done) @(posedge clk_core);
+    axi_abort = 0;
+    axi_bready = 1;
+    axi_rready = 1;
+    response_hold = 0;
+    repeat (6) @(posedge clk_ctrl);
+    ctrl_in_reset = 0;
+    rst_ctrl_n = 1;
+  endtask
+
+  task automatic test_reset_ctrl();
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          index;
+    release_resets();
+
+    // Configure during the clear
+    set_enable(8'hFF);
+    reg_write(REG_DEFAULT_QUEUE, {24'h0, MISS_QUEUE});
+    model.default_queue = MISS_QUEUE;
+    for (int port = 0; port < PORTS; port++) mixed_llids(port);
+    traffic(1);
+
+    // Reset during a waiting table read
+    $display("reset_ctrl: reset with a table read waiting for the clear, at %0.0f ns", $realtime);
+    reg_write(REG_TABLE_INDEX, 32'h105);
+    fork_done = 0;
+    fork
+      begin
+        axi_read(REG_LLID_ENTRY, fork_value, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    while (!read_owed && !fork_done) @(posedge clk_core);
+    if (fork_done) model.error("reset_ctrl: table read did not wait for the clear");
+    ctrl_reset_assert();
+    ctrl_reset_release();
+    axi_read(REG_ID, value, response);
+    if (value !== ID_VALUE || response !== 2'b00) begin
+      model.error($sformatf("reset_ctrl: first read after the reset gave %b %08h", response, value));
+    end
+    reg_expect(REG_STATUS, 32'h0, "reset_ctrl: clear over before the first access was served");
+    model.irq_must[IRQ_CLEAR] = 1;
+    model.latency_after = $realtime;
+    load_tables();
+    wait_ns(1000.0);
+
+    // Reset with a write waiting
+    $display("reset_ctrl: reset with a write waiting, at %0.0f ns", $realtime);
+    fork_done = 0;
+    fork
+      begin
+        axi_write(REG_TABLE_INDEX, 32'h123, 4'hF, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    @(negedge clk_ctrl);
+    ctrl_reset_assert();
+    ctrl_reset_release();
+    reg_read(REG_TABLE_INDEX, value);
+    if (value !== 32'h105 && value !== 32'h123) model.error($sformatf("reset_ctrl: TABLE_INDEX %08h", value));
+
+    // Reset with a write response owed
+    $display("reset_ctrl: reset with a write response owed, at %0.0f ns", $realtime);
+    response_hold = 1;
+    fork_done = 0;
+    fork
+      begin
+        axi_write(REG_TABLE_INDEX, 32'h234, 4'hF, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    while (s_axil_bvalid_o !== 1'b1) @(posedge clk_core);
+    ctrl_reset_assert();
+    ctrl_reset_release();
+    reg_expect(REG_TABLE_INDEX, 32'h234, "reset_ctrl: write performed before the reset");
+
+    // Reset with a read response owed
+    $display("reset_ctrl: reset with a read response owed, at %0.0f ns", $realtime);
+    response_hold = 1;
+    fork_done = 0;
+    fork
+      begin
+        axi_read(REG_DEFAULT_QUEUE, fork_value, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    while (s_axil_rvalid_o !== 1'b1) @(posedge clk_core);
+    ctrl_reset_assert();
+    ctrl_reset_release();
+    reg_expect(REG_ID, ID_VALUE, "reset_ctrl: first read after the reset");
+
+    // Reset during a read-and-clear
+    $display("reset_ctrl: reset with a read-and-clear in flight, at %0.0f ns", $realtime);
+    sources[1].refill = 0;
+    wait_sent(1);
+    for (int frame = 0; frame < 5; frame++) void'(sources[1].add_frame(64 + 8 * frame, llid_of(1, 0), KIND_UNICAST, 0, 0));
+    sources[1].end_burst();
+    wait_sent(1);
+    while (model.expected[1].size() > 0) @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
+    index = llid_of(1, 0)[7:0];
+    reg_write(REG_TABLE_INDEX, {21'h0, 3'd1, 8'(index)});
+    response_hold = 1;
+    fork_done = 0;
+    fork
+      begin
+        axi_read(REG_COUNT_FRAMES_CLEAR, fork_value, fork_response);
+        fork_done = 1;
+      end
+    join_none
+    while (!read_owed) @(posedge clk_core);
+    ctrl_reset_assert();
+    ctrl_reset_release();
+    reg_expect(REG_COUNT_FRAMES, 32'h0, "reset_ctrl: counter after a read-and-clear cut by the reset");
+    $display("reset_ctrl: port 1 entry %0d had %0d frames before its read-and-clear", index,
+             model.count_frames[1][index]);
+    if (model.count_frames[1][index] == 0) model.error("reset_ctrl: no frames counted before the read-and-clear");
+    model.count_frames[1][index] = '0;
+    model.count_octets[1][index] = '0;
+    mixed_llids(1);
+    sources[1].refill = 1;
+    wait_ns(1000.0);
+    traffic(0);
+    final_checks();
+  endtask
+
+  // Apply each lane reset alone
+  task automatic test_reset_lane();
+    ufr_port_source source;
+    octets_t        octets;
+    start_up();
+    configure(8'hFF);
+    traffic(1);
+    wait_ns(1000.0);
+    for (int lane = 0; lane < 2; lane++) begin
+
+      // Open a frame on every port
+      for (int port = 4 * lane; port < 4 * lane + 4; port++) sources[port].refill = 0;
+      for (int port = 4 * lane; port < 4 * lane + 4; port++) wait_sent(port);
+      for (int port = 4 * lane; port < 4 * lane + 4; port++) begin
+        source = sources[port];
+        octets = source.new_frame(1200, KIND_UNICAST, 0);
+        source.add_start(llid_of(port, 0));
+        for (int block = 0; block < 20; block++) source.add_data(octets, 8 * block);
+      end
+      for (int port = 4 * lane; port < 4 * lane + 4; port++) wait_sent(port);
+
+      // Reset while words still arrive
+      $display("reset_lane: lane %0d reset with four frames open, at %0.0f ns", lane, $realtime);
+      lane_intake[lane] = 0;
+      model.lane_reset(lane);
+      rst_lane_n[lane] = 0;
+      repeat (12) @(posedge clk_core);
+      for (int word = 0; word < 24; word++) begin
+        lane_word_t junk;
+        junk = {$urandom, $urandom, $urandom};
+        junk.valid = 1;
+        junk.codeword_start = word % 3 == 0;
+        junk.header = HDR_CONTROL;
+        junk.payload[7:0] = (word % 2 == 0) ? TYPE_START : TYPE_IDLE;
+        lane_raw[lane].push_back(junk);
+      end
+      while (lane_raw[lane].size() > 0) @(posedge clk_core);
+      repeat (8) @(posedge clk_core);
+
+      // Send and read right after the release
+      rst_lane_n[lane] = 1;
+      uncertain_words[lane] = 4;
+      for (int port = 0; port < 4; port++) begin
+        lane_word_t word;
+        word = '0;
+        word.valid = 1;
+        word.port = 2'(port);
+        word.header = HDR_CONTROL;
+        word.payload = {56'h0, TYPE_IDLE};
+        lane_raw[lane].push_back(word);
+      end
+      reg_expect(REG_LANE_OVERFLOW, 32'h0, "reset_lane: words during the reset are not counted");
+      while (lane_raw[lane].size() > 0 || uncertain_words[lane] > 0) @(posedge clk_core);
+      repeat (8) @(posedge clk_core);
+
+      // Realign every port
+      lane_intake[lane] = 1;
+      for (int port = 4 * lane; port < 4 * lane + 4; port++) begin
+        source = sources[port];
+        source.restart();
+        source.cw_index = 10;
+        source.add_idle(5);
+        source.cw_index = 0;
+        void'(source.add_frame(64, llid_of(port, 1), KIND_UNICAST, 0, 1));
+        source.refill = 1;
+      end
+      wait_ns(1000.0);
+    end
+    traffic(0);
+    final_checks();
+  endtask
+
+  // Check every register
+  task automatic rw_check(logic [11:0] address, logic [31:0] mask, logic [31:0] restore);
+    reg_write(address, 32'hFFFF_FFFF);
+    reg_expect(address, mask, "registers: all ones");
+    reg_write(address, 32'hA5A5_A5A5);
+    reg_expect(address, 32'hA5A5_A5A5 & mask, "registers: pattern");
+    reg_write(address, restore);
+    reg_expect(address, restore, "registers: restore");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] frames;
+    logic [31:0] octets_low;
+    logic [31:0] octets_high;
+    logic [1:0]  response;
+    realtime     released;
+    longint      sum_frames;
+    longint      sum_octets;
+    int          sum_drops;
+    int          index;
+    logic [11:0] unmapped[$];
+    logic [11:0] read_only[$];
+    release_resets();
+    released = $realtime;
+
+    // Watch the clear engine
+    reg_expect(REG_STATUS, 32'h1, "registers: STATUS right after reset");
+    reg_read(REG_LLID_ENTRY, value);
+    if (value !== 32'h0) model.error($sformatf("registers: LLID_ENTRY after the clear reads %08h", value));
+    if (axi_response_time - released < 256 * core_period) begin
+      model.error($sformatf("registers: LLID_ENTRY answered %.0f cycles after reset, before the clear can end",
+                            (axi_response_time - released) / core_period));
+    end
+    $display("registers: table read waited %.0f core cycles for the clear",
+             (axi_response_time - released) / core_period);
+    reg_expect(REG_STATUS, 32'h0, "registers: STATUS after the clear");
+    reg_expect(REG_IRQ_STATUS, 32'h10, "registers: clear done");
+    model.irq_must[IRQ_CLEAR] = 1;
+    model.latency_after = $realtime;
+
+    // Read reset values
+    reg_expect(REG_ID, ID_VALUE, "registers: ID");
+    reg_expect(REG_PORT_ENABLE, 32'h0, "registers: PORT_ENABLE reset");
+    reg_expect(REG_MAX_LENGTH, 32'd2000, "registers: MAX_LENGTH reset");
+    reg_expect(REG_DEFAULT_QUEUE, 32'h0, "registers: DEFAULT_QUEUE reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "registers: IRQ_ENABLE reset");
+    reg_expect(REG_TABLE_INDEX, 32'h0, "registers: TABLE_INDEX reset");
+    reg_expect(REG_COUNT_OCTETS_LO, 32'h0, "registers: COUNT_OCTETS_LO reset");
+    reg_expect(REG_COUNT_OCTETS_HI, 32'h0, "registers: COUNT_OCTETS_HI reset");
+    reg_expect(REG_COUNT_FRAMES, 32'h0, "registers: COUNT_FRAMES after the clear");
+    reg_expect(REG_LANE_OVERFLOW, 32'h0, "registers: LANE_OVERFLOW reset");
+    for (int port = 0; port < PORTS; port++) begin
+      read_port_counters(port, "registers: reset");
+      reg_expect(port_register(port, REG_FREE_WORDS), 32'd256, "registers: FREE_WORDS reset");
+      reg_expect(port_register(port, REG_QUEUE_LEVEL), 32'd0, "registers: QUEUE_LEVEL reset");
+    end
+    $display("registers: reset values checked at %0.0f ns", $realtime);
+
+    // Write read-write fields
+    rw_check(REG_PORT_ENABLE, 32'hFF, 32'h0);
+    rw_check(REG_MAX_LENGTH, 32'hFFF, 32'd2000);
+    rw_check(REG_DEFAULT_QUEUE, 32'hFF, 32'h0);
+    rw_check(REG_IRQ_ENABLE, 32'h1F, 32'h0);
+    rw_check(REG_TABLE_INDEX, 32'h7FF, 32'h0);
+
+    // Write read-only and read-clear registers
+    read_only = {REG_ID, REG_STATUS, REG_COUNT_OCTETS_LO, REG_COUNT_OCTETS_HI, REG_LANE_OVERFLOW,
+                 port_register(2, 12'h004), port_register(5, REG_FREE_WORDS), port_register(7, REG_QUEUE_LEVEL)};
+    foreach (read_only[position]) begin
+      logic [31:0] old_value;
+      reg_read(read_only[position], old_value);
+      axi_write(read_only[position], 32'hFFFF_FFFF, 4'hF, response);
+      if (response !== 2'b00) begin
+        model.error($sformatf("registers: write to read-only %03h answered %b", read_only[position], response));
+      end
+      reg_expect(read_only[position], old_value, "registers: read-only after a write");
+    end
+
+    // Ignore address bits 1 and 0
+    for (int offset = 1; offset < 4; offset++) reg_expect(REG_ID + 12'(offset), ID_VALUE, "registers: ID unaligned");
+    reg_write(REG_PORT_ENABLE + 12'h2, 32'h3C);
+    reg_expect(REG_PORT_ENABLE, 32'h3C, "registers: PORT_ENABLE written unaligned");
+    reg_write(REG_PORT_ENABLE, 32'h0);
+
+    // Write with low strobes
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      axi_write(REG_DEFAULT_QUEUE, 32'h77, 4'(strobe), response);
+      if (response !== 2'b10) model.error($sformatf("registers: strobe %b answered %b", 4'(strobe), response));
+    end
+    reg_expect(REG_DEFAULT_QUEUE, 32'h0, "registers: DEFAULT_QUEUE after partial strobes");
+
+    // Access unmapped addresses
+    unmapped = {12'h01C, 12'h038, 12'h03C, 12'h044, 12'h0FC, 12'h130, 12'h13C, 12'h2F0, 12'h2FC, 12'h300, 12'h7FC,
+                12'hFFC};
+    foreach (unmapped[position]) begin
+      axi_read(unmapped[position], value, response);
+      if (response !== 2'b10 || value !== 32'h0) begin
+        model.error($sformatf("registers: read of unmapped %03h answered %b %08h", unmapped[position], response,
+                              value));
+      end
+      axi_write(unmapped[position], 32'hFFFF_FFFF, 4'hF, response);
+      if (response !== 2'b10) begin
+        model.error($sformatf("registers: write to unmapped %03h answered %b", unmapped[position], response));
+      end
+    end
+    $display("registers: access types, strobes and unmapped addresses checked at %0.0f ns", $realtime);
+
+    // Clear the interrupt
+    reg_write(REG_IRQ_ENABLE, 32'h10);
+    repeat (8) @(posedge clk_ctrl);
+    if (irq_o !== 1'b1) model.error("registers: irq_o low with clear done set and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h0F);
+    reg_expect(REG_IRQ_STATUS, 32'h10, "registers: IRQ_STATUS after writing ones to clear bits");
+    reg_write(REG_IRQ_STATUS, 32'h10);
+    model.clear_irq(5'h10);
+    repeat (8) @(posedge clk_ctrl);
+    if (irq_o !== 1'b0) model.error("registers: irq_o high after IRQ_STATUS was cleared");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "registers: IRQ_STATUS cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Write an LLID entry and look it up
+    configure(8'hFF);
+    response_delay = 3;
+    table_write(1, 8'h5A, 32'hFFFF_FFFF);
+    reg_expect(REG_LLID_ENTRY, 32'h8000_FFFF, "registers: LLID_ENTRY unused bits");
+    table_write(1, 8'h5A, 32'h8000_6199);
+    reg_expect(REG_LLID_ENTRY, 32'h8000_6199, "registers: LLID_ENTRY read back");
+    response_delay = 0;
+    void'(sources[1].add_frame(64, 16'h615A, KIND_UNICAST, 0, 0));
+    void'(sources[1].add_frame(200, 16'h625A, KIND_UNICAST, 0, 1));
+    traffic(0);
+    wait_quiet();
+    check_entry(1, 8'h5A, 0, "registers: entry written then looked up");
+    $display("registers: LLID entry write and lookup checked at %0.0f ns", $realtime);
+
+    // Read-clear a drop counter under traffic
+    sources[4].bad_fcs_percent = 30;
+    sources[4].short_percent = 80;
+    sources[4].refill = 1;
+    sum_drops = 0;
+    for (int round = 0; round < 30; round++) begin
+      repeat ($urandom_range(3)) @(negedge clk_ctrl);
+      reg_read(port_register(4, 12'(4 * CNT_FCS)), value);
+      sum_drops += int'(value[15:0]);
+      if (round == 15) reg_write(port_register(4, 12'(4 * CNT_FCS)), 32'hFFFF_FFFF);
+    end
+    sources[4].refill = 0;
+    wait_quiet();
+    model.settle();
+    reg_read(port_register(4, 12'(4 * CNT_FCS)), value);
+    sum_drops += int'(value[15:0]);
+    if (sum_drops != model.count_low[4][CNT_FCS]) begin
+      model.error($sformatf("registers: DROP_FCS read-clears add up to %0d, %0d frames failed their FCS", sum_drops,
+                            model.count_low[4][CNT_FCS]));
+    end
+    $display("registers: %0d FCS drops counted over 31 read-clears", sum_drops);
+    model.drops[4] -= model.count_low[4][CNT_FCS];
+    model.count_low[4][CNT_FCS] = 0;
+    model.count_high[4][CNT_FCS] = 0;
+    sources[4].bad_fcs_percent = 0;
+
+    // Read-and-clear a counter under traffic
+    index = llid_of(2, 0)[7:0];
+    sources[2].llids = {llid_of(2, 0)};
+    sources[2].short_percent = 80;
+    sources[2].refill = 1;
+    reg_write(REG_TABLE_INDEX, {21'h0, 3'd2, 8'(index)});
+    sum_frames = 0;
+    sum_octets = 0;
+    for (int round = 0; round < 24; round++) begin
+      repeat ($urandom_range(3)) @(negedge clk_ctrl);
+      reg_read(REG_COUNT_FRAMES_CLEAR, frames);
+      reg_read(REG_COUNT_OCTETS_LO, octets_low);
+      reg_read(REG_COUNT_OCTETS_HI, octets_high);
+      sum_frames += frames[23:0];
+      sum_octets += {octets_high[7:0], octets_low};
+    end
+    sources[2].refill = 0;
+    wait_quiet();
+    model.settle();
+    read_entry(2, index, 1, frames, octets_low, octets_high);
+    sum_frames += frames[23:0];
+    sum_octets += {octets_high[7:0], octets_low};
+    if (sum_frames != model.total_frames[2][index] || sum_octets != model.total_octets[2][index]) begin
+      model.error($sformatf("registers: read-and-clears add up to %0d frames %0d octets, %0d and %0d were counted",
+                            sum_frames, sum_octets, model.total_frames[2][index], model.total_octets[2][index]));
+    end
+    $display("registers: %0d frames and %0d octets kept over 25 read-and-clears", sum_frames, sum_octets);
+    model.count_frames[2][index] = '0;
+    model.count_octets[2][index] = '0;
+    mixed_llids(2);
+
+    // Rewrite an entry under lookups
+    index = llid_of(3, 1)[7:0];
+    sources[3].llids = {llid_of(3, 1)};
+    sources[3].short_percent = 80;
+    sources[3].refill = 1;
+    wait_ns(300.0);
+    table_write(3, index, {1'b1, 15'h0, llid_of(3, 1)[15:8], 8'hB7});
+    wait_ns(300.0);
+    table_write(3, index, {1'b0, 15'h0, llid_of(3, 1)[15:8], 8'hB7});
+    wait_ns(300.0);
+    table_write(3, index, entry_of(3, 1));
+    wait_ns(300.0);
+    sources[3].refill = 0;
+    mixed_llids(3);
+    $display("registers: table writes against lookups done at %0.0f ns", $realtime);
+    final_checks();
+  endtask
+
+  // Stall back-to-back short frames
+  task automatic test_backpressure();
+    int covered;
+    int wanted;
+    start_up();
+    configure(8'hFF);
+    for (int port = 0; port < PORTS; port++) begin
+      sources[port].lengths = {64, 65, 64, 66, 67, 64, 68, 69, 64, 70, 71, 65};
+      sources[port].idle_max = 1;
+      sources[port].frames_per_burst = 8;
+    end
+    ready_pattern = 1;
+    ready_random = 3;
+    traffic(1);
+    $display("backpressure: stalls of 1 to 5 cycles at every beat position from %0.0f ns", $realtime);
+    wait_ns(5000.0);
+    traffic(0);
+    final_checks();
+    covered = 0;
+    wanted = 0;
+    for (int size = 0; size < 2; size++) begin
+      for (int position = 0; position < 4 + size; position++) begin
+        for (int length = 0; length < 5; length++) begin
+          wanted++;
+          if (stall_seen[25 * size + 5 * position + length]) covered++;
+        end
+      end
+    end
+    $display("backpressure: %0d of %0d stall positions and lengths seen on 4- and 5-beat frames", covered, wanted);
+    if (covered != wanted) model.error("backpressure: some stall position was never exercised");
+  endtask
+
+  // Queue minimum frames behind maximum ones
+  task automatic test_mix();
+    logic [31:0] value;
+    int          peak;
+    start_up();
+    configure(8'hFF);
+    for (int port = 1; port < PORTS; port++) begin
+      sources[port].fixed_length = DEFAULT_MAX_LENGTH;
+      sources[port].idle_max = 1;
+      sources[port].frames_per_burst = 4;
+    end
+    sources[0].fixed_length = MIN_LENGTH;
+    sources[0].idle_max = 1;
+    sources[0].frames_per_burst = 20;
+    schedule_cyclic = 1;
+    traffic(1);
+    $display("mix: port 0 minimum frames, ports 1 to 7 at %0d octets from %0.0f ns", DEFAULT_MAX_LENGTH, $realtime);
+    peak = 0;
+    for (int sample = 0; sample < 60; sample++) begin
+      wait_ns(100.0);
+      reg_read(port_register(0, REG_QUEUE_LEVEL), value);
+      if (value > peak) peak = value;
+    end
+    traffic(0);
+    final_checks();
+    $display("mix: port 0 queue level reached %0d of %0d", peak, DESC_ENTRIES);
+  endtask
+
+  // Check first frames and ring wraps
+  task automatic test_first_frame();
+    int index;
+    mpcp_base = 32'hFFFF_F000;
+    start_up();
+    configure(8'hFF);
+    schedule_on[0] = 1;
+    schedule_on[1] = 1;
+    for (int port = 0; port < PORTS; port++) void'(sources[port].add_frame(64, llid_of(port, 0), KIND_UNICAST, 0, 1));
+    wait_quiet();
+    model.settle();
+    $display("first_frame: first frame of every port after reset checked at %0.0f ns", $realtime);
+
+    // Wrap every bank
+    for (int port = 0; port < PORTS; port++) begin
+      sources[port].fixed_length = MIN_LENGTH;
+      sources[port].frames_left = 70;
+      sources[port].frames_per_burst = 10;
+      sources[port].idle_max = 1;
+      sources[port].refill = 1;
+    end
+    wait_quiet();
+    model.settle();
+    for (int port = 0; port < PORTS; port++) begin
+      sources[port].refill = 0;
+      reg_expect(port_register(port, REG_FREE_WORDS), 32'd256, "first_frame: FREE_WORDS after the ring wrap");
+    end
+    $display("first_frame: ring wrap of every bank checked at %0.0f ns", $realtime);
+
+    // Look up an invalid entry
+    index = llid_of(4, 0)[7:0];
+    table_write(4, index, entry_of(4, 0) & 32'h7FFF_FFFF);
+    void'(sources[4].add_frame(64, llid_of(4, 0), KIND_UNICAST, 0, 1));
+    wait_quiet();
+    table_write(4, index, entry_of(4, 0));
+    void'(sources[4].add_frame(64, llid_of(4, 0), KIND_UNICAST, 0, 1));
+    wait_quiet();
+    $display("first_frame: invalid entry looked up at %0.0f ns", $realtime);
+
+    // Read-and-clear, then read again
+    index = llid_of(6, 1)[7:0];
+    for (int frame = 0; frame < 5; frame++) void'(sources[6].add_frame(64 + 8 * frame, llid_of(6, 1), KIND_UNICAST, 0, 0));
+    sources[6].end_burst();
+    wait_quiet();
+    check_entry(6, index, 1, "first_frame: read-and-clear");
+    check_entry(6, index, 0, "first_frame: read after the read-and-clear");
+    final_checks();
+  endtask
+
+  // Select the run and start the watchdog
+  initial begin
+    realtime limit;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "sustained";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.709;
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    core_low = core_period - core_high;
+    model = new(core_period);
+    model.self_test();
+    for (int port = 0; port < PORTS; port++) sources[port] = new(port);
+    limit = 30000.0;
+    if (test_name == "overflow") begin
+      lane_half[0] = 0.5;
+      lane_half[1] = 0.5;
+      time_window = 48;
+      model.commit_cycles = 48;
+      model.latency_limit = 0;
+    end
+    $display("%s: core period %.3f ns, control %.3f ns, lanes %.3f and %.3f ns", test_name, core_period,
+             2 * core_period, 2 * lane_half[0], 2 * lane_half[1]);
+    clocks_go = 1;
+    fork
+      begin
+        #(limit);
+        model.error($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
+        finish_run();
+      end
+    join_none
+    case (test_name)
+      "sustained":   test_sustained();
+      "idle":        test_idle();
+      "errors":      test_errors();
+      "overflow":    test_overflow();
+      "reset_core":  test_reset_core();
+      "reset_ctrl":  test_reset_ctrl();
+      "reset_lane":  test_reset_lane();
+      "registers":   test_registers();
+      "backpressure": test_backpressure();
+      "mix":         test_mix();
+      "first_frame": test_first_frame();
+      default:       model.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
