@@ -1,0 +1,168 @@
+# Tool commands: synthesis, layout stages, simulation and equivalence
+
+FLOW_HOME     ?= /opt/orfs/flow
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+DESC_ENTRIES  ?= 20
+SEED          ?= 1
+
+SYN_DIR := $(BUILD)/syn
+PNR_DIR := $(BUILD)/pnr
+SIM_DIR := $(BUILD)/sim
+
+.PHONY: synth synth-small equiv equiv-layout FORCE
+
+FORCE:
+
+# Content stamps
+
+# A stamp holds the hashes of its inputs and the words that steer a step.
+# It is rewritten only when they change, so a fresh checkout, whose files
+# all have new dates, reruns nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Synthesis
+
+SYN_SCRIPT := tools/synth.tcl
+SYN_INPUTS := $(RTL_FILES) $(SYN_SCRIPT) constraints/ufr_func.sdc /opt/signoff/sdc.tcl
+
+synth: $(SYN_DIR)/ufr.v
+
+# Synthesize at the smallest accepted queue depth, for the size comparison
+synth-small: $(SYN_DIR)/desc8/run/ufr.v
+
+$(SYN_DIR)/ufr.v: $(SYN_DIR)/run/ufr.v
+	cp -p $< $@
+
+$(SYN_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYN_INPUTS),DESC_ENTRIES=$(DESC_ENTRIES))
+
+$(SYN_DIR)/run/ufr.v: $(SYN_DIR)/inputs.sha256
+	@echo "synth: DESC_ENTRIES=$(DESC_ENTRIES), $(THREADS) threads"
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_DIR)/run.json \
+	  $(SYN_SCRIPT) $(SYN_DIR)/run $(DESC_ENTRIES) $(THREADS) $(RTL_FILES) \
+	  2>&1 | tee $(SYN_DIR)/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
+
+.PRECIOUS: $(SYN_DIR)/desc%/inputs.sha256 $(SYN_DIR)/desc%/run/ufr.v
+
+$(SYN_DIR)/desc%/inputs.sha256: FORCE
+	$(call content_stamp,$(SYN_INPUTS),DESC_ENTRIES=$*)
+
+$(SYN_DIR)/desc%/run/ufr.v: $(SYN_DIR)/desc%/inputs.sha256
+	@echo "synth: DESC_ENTRIES=$*, $(THREADS) threads"
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_DIR)/desc$*/run.json \
+	  $(SYN_SCRIPT) $(SYN_DIR)/desc$*/run $* $(THREADS) $(RTL_FILES) \
+	  2>&1 | tee $(SYN_DIR)/desc$*/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
+
+# Equivalence
+
+# The checker refuses inputs in its working folder and paths through a
+# symbolic link, so it runs in the real synthesis folder on inputs one level
+# below. All four clocks are listed, so the control rule is turned off, and
+# the resets are named so that registers are compared from their reset
+# state.
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram_256x64,$(ASAP7_LIB_DIR)/$(memory).lib)
+EQUIV_LIST   := $(shell printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')
+EQUIV_BUDGET := 3600
+
+# Write an equivalence job: folder, netlist, extra lines
+define equiv_job
+	@{ echo "input_paths:"; \
+	   echo "  - ['$(1)/ref.v', '$(1)/ref.v.boxes']"; \
+	   echo "  - ['$(1)/$(2)', '$(1)/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'ufr'"; \
+	   echo "verilog_design2_top: 'ufr'"; \
+	   echo "liberty_files: [$(EQUIV_LIST)]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk_core_i', 'clk_ctrl_i', 'lane0_clk_i', 'lane1_clk_i']"; \
+	   echo "control_rule: off"; \
+	   echo "reset: {rst_core_ni: 0, rst_ctrl_ni: 0, rst_lane0_ni: 0, rst_lane1_ni: 0}"; \
+	   echo "reset_cycles: 8"; \
+	   echo "hints: ['run/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+	   echo "report_json: '$(basename $(@F)).json'"; \
+	   $(3) \
+	 } > $@.yaml
+endef
+
+equiv: $(SYN_DIR)/equiv.pass
+
+$(SYN_DIR)/equiv.pass: $(SYN_DIR)/run/ufr.v
+	$(call equiv_job,run,ufr.v,)
+	@echo "equiv: synthesized netlist against the RTL"
+	cd $(realpath $(SYN_DIR)) && eqcheck --config equiv.pass.yaml > equiv.log 2>&1 \
+	  || { tail -20 equiv.log; exit 1; }
+	@grep -m1 'Verdict' $(SYN_DIR)/equiv.log
+	touch $@
+
+# The routed netlist has scan chains, so scan_out_o is taken off both
+# designs and the shift enable is held at 0
+LAYOUT_NETLIST ?= $(PNR_DIR)/final.v
+
+equiv-layout: $(SYN_DIR)/equiv_layout.pass
+
+$(SYN_DIR)/equiv_layout.pass: $(LAYOUT_NETLIST) $(SYN_DIR)/run/ufr.v
+	@mkdir -p $(SYN_DIR)/layout
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn ref --top ufr --remove-port scan_out_o \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(SYN_DIR)/layout/ref.v $(RTL_FILES)
+	perl -0pe 's/,\s*scan_out_o\b//; s/\boutput(\s*\[15:0\]\s*)scan_out_o\s*;/wire$$1scan_out_o;/' \
+	  $(LAYOUT_NETLIST) > $(SYN_DIR)/layout/ufr.v
+	$(call equiv_job,layout,ufr.v,echo "constants: {scan_en_i: 0}";)
+	@echo "equiv: routed netlist against the RTL"
+	cd $(realpath $(SYN_DIR)) && eqcheck --config equiv_layout.pass.yaml > equiv_layout.log 2>&1 \
+	  || { tail -20 equiv_layout.log; exit 1; }
+	@grep -m1 'Verdict' $(SYN_DIR)/equiv_layout.log
+	touch $@
+
+# Layout stages
+
+# Each stage is a script flow/SCRIPT.tcl that reads the result of the stage
+# before it from RESULTS_DIR and writes RESULT.odb there. The router runs it
+# with a pinned thread count, and it reruns when the content of a script,
+# the constraints or the earlier result changes.
+LAYOUT_STAGES := floorplan:1_floorplan pdn:2_pdn scan_swap:3_scan place:4_place
+LAYOUT_COMMON := flow/common.tcl constraints/ufr_flow.sdc constraints/ufr_func.sdc
+
+define layout_stage
+$(PNR_DIR)/$(2).sha256: FORCE $(3)
+	$$(call content_stamp,flow/$(1).tcl $(LAYOUT_COMMON) $(3),THREADS=$(THREADS))
+
+$(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).sha256
+	@echo "layout: $(1) -> $(2)"
+	RESULTS_DIR=$(PNR_DIR) NETLIST=$(SYN_DIR)/ufr.v SDC_FILE=constraints/ufr_flow.sdc \
+	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
+	  2>&1 | tee $(PNR_DIR)/$(2).log | grep -Ei '^(wrote|error)'
+endef
+
+# Chain the stages, each on the result of the one before
+layout_previous = $(SYN_DIR)/ufr.v
+$(foreach stage,$(LAYOUT_STAGES),\
+  $(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(layout_previous)))\
+  $(eval layout_previous = $(PNR_DIR)/$(word 2,$(subst :, ,$(stage))).odb))
+
+# The scan and placement stages also write a DEF beside their database
+$(PNR_DIR)/3_scan.def: $(PNR_DIR)/3_scan.odb ;
+$(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb ;
+
+.PHONY: floorplan place
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/4_place.def
+
+# Simulation
+
+# Run one test of the testbench in the simulator: make sim-TEST [SEED=N]
+SIM_FILES := $(RTL_FILES) $(wildcard tb/models/*.v) $(BENCH_FILES)
+
+sim-%: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)
+	@echo "sim: test $*, seed $(SEED)"
+	poppy sim --timescale 1ns/1ps --top ufr_tb --seed $(SEED) $(SIM_FILES) +test=$* \
+	  2>&1 | tee $(SIM_DIR)/$*.log | tail -5
