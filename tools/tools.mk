@@ -166,3 +166,7 @@ sim-%: $(SIM_FILES)
 	@echo "sim: test $*, seed $(SEED)"
 	poppy sim --timescale 1ns/1ps --top ufr_tb --seed $(SEED) $(SIM_FILES) +test=$* \
 	  2>&1 | tee $(SIM_DIR)/$*.log | tail -5
+
+# Further rules: scan shift simulation and the project's own measurements
+-include tools/scan.mk
+-include tools/checks.mk
