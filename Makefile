@@ -38,9 +38,9 @@ lint:
 	@grep -E '^%(Error|Warning)' $(BUILD)/lint.log | grep -v 'awprot\|arprot\|scan_in_i' || true
 	@! grep -q '^%Error' $(BUILD)/lint.log
 
-# Run the lock, design and bench checks of the sign-off command
+# Run the lock, design, bench and coverage checks of the sign-off command
 bench-signoff:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 # Run the mutant check of the sign-off command
 mutants:
@@ -70,9 +70,10 @@ check-floorplan-bad:
 	grep -q '^FAIL  top routing layer setting' $(BUILD)/pnr/floorplan_bad.log
 	@echo "floorplan check failed on its bad case as expected"
 
-# Draw the layout picture
+# Draw the layout picture, and the small copy that the README shows
 picture: $(BUILD)/pnr/4_place.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl 2>&1 | tail -2
+	convert $(BUILD)/pnr/4_place.png -resize 420x -colors 64 doc/layout.png
 
 # Run the whole sign-off, outside CI
 signoff: all
