@@ -422,6 +422,10 @@ proc check_layout {def_file} {
     }
   }
   result [expr {$loose_enables == 0}] "scan enables driven from scan_en_i" "$loose_enables not"
+  if {$stage eq "placed"} {
+    lassign [enable_tree $block] buffers largest levels
+    puts "note  scan enable tree: $buffers buffers, largest fanout $largest, $levels levels"
+  }
 
   # Lane capture flops beside their pins
   if {$stage eq "placed"} {
@@ -487,6 +491,33 @@ proc enable_root {net} {
   return none
 }
 
+# Measure the buffer tree behind scan_en_i
+proc enable_tree {block} {
+  set buffers 0
+  set largest 0
+  set levels 0
+  set nets [list [list [[$block findBTerm scan_en_i] getNet] 0]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets item]
+    lassign $item net level
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr fanout
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+        set levels [expr {max($levels, $level + 1)}]
+      }
+    }
+    set largest [expr {max($largest, $fanout)}]
+  }
+  return [list $buffers $largest $levels]
+}
+
 # Find the flops whose D input a net reaches, through buffers
 proc capture_flops {net} {
   set flops {}
@@ -504,14 +535,16 @@ proc capture_flops {net} {
   return $flops
 }
 
-# Follow a net to the scan inputs and output ports it reaches, through buffers
+# Follow a net to the scan inputs and scan outputs it reaches, through buffers
+# Other output ports are passed over, since a chain can run through a flop
+# that also drives a functional output.
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out_o* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
@@ -547,6 +580,7 @@ proc check_chains {block scan_flops} {
     set bterm [$block findBTerm "scan_in_i\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       lappend broken "chain $chain has no input"
+      lappend lengths 0
       continue
     }
     set net [$bterm getNet]
@@ -598,8 +632,14 @@ proc check_chains {block scan_flops} {
     if {[llength $domains] != 1} {
       lappend mixed "chain $chain: $domains"
     }
+    if {[string match lane* [lindex $domains 0]] && ![string match SDFL* [[[lindex $flops 0] getMaster] getName]]} {
+      lappend late_falling $chain
+    }
     dict lappend domain_chains [lindex $domains 0] $chain
     set last [lindex $flops end]
+    if {[string match *.stage1_q* [$last getName]]} {
+      lappend sync_ends "chain $chain on [$last getName]"
+    }
     set driver_domain [clock_domain_of_driver [[$last findITerm D] getNet]]
     if {$driver_domain ne "" && $driver_domain ne [lindex $domains 0]} {
       lappend sync_ends "chain $chain from $driver_domain"
@@ -617,7 +657,15 @@ proc check_chains {block scan_flops} {
     }
   }
   result $counts_ok "chains by domain" "[dict map {domain chains} $domain_chains {llength $chains}], target $target_chains"
-  result [expr {[llength $late_falling] == 0}] "falling-edge flops at the head of their chains" $late_falling
+  set core_lengths {}
+  if {[dict exists $domain_chains clk_core_i]} {
+    foreach chain [dict get $domain_chains clk_core_i] {
+      lappend core_lengths [lindex $lengths $chain]
+    }
+  }
+  set spread [expr {[llength $core_lengths] > 0 ? [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] : 0}]
+  result [expr {[llength $core_lengths] > 0 && $spread <= 1}] "core chains balanced" "lengths differ by $spread"
+  result [expr {[llength $late_falling] == 0}] "falling-edge flops at the head of their chains" [lsort -unique $late_falling]
   result [expr {[llength $sync_ends] == 0}] "no chain ends on a synchronizer first stage" [lrange $sync_ends 0 3]
   puts "  chain lengths: $lengths"
 }

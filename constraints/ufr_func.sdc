@@ -106,12 +106,12 @@ set_false_path -hold -from $reset_ports
 # Scan ports
 
 # In functional mode the scan ports carry nothing. They are timed against
-# the core clock with the whole period inside the block, so that every
-# chain end stays constrained, and chains in the lane domains fall under
-# the crossing bounds above.
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in_i*]
+# the core clock with 100 ps outside the block and the rest of the period
+# inside it, so that every chain end stays constrained, and chains in the
+# lane domains fall under the crossing bounds above.
+set_input_delay {*}$core_outside -max 100 [get_ports scan_in_i*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in_i*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out_o*]
+set_output_delay {*}$core_outside -max 100 [get_ports scan_out_o*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out_o*]
 
 # Derates

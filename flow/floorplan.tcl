@@ -261,7 +261,34 @@ set north_pins [get_ports {s_axil_* irq_o clk_ctrl_i rst_ctrl_ni mpcp_time_i*}]
 set_io_pin_constraint -pin_names $north_pins -region top:$core_lx-[expr {$group_x - $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports pb_*] \
   -region right:[expr {$bank_top + $macro_halo}]-[expr {$group_y - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:*
+
+# Place the scan pins on the south edge beside their chains
+#
+# The stitching stage cuts the core domain into thirteen strips from west to
+# east, chain k in strip k, with both chain ends at the south edge. The
+# control and lane chains (13 to 15) end near the west band, and the scan
+# enable and mode pins sit beside them.
+set die_bottom [expr {$core_ly - $core_margin}]
+set scan_pitch 0.576
+set strip_width [expr {($core_ux - $core_lx) / 13.0}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain < 13} {
+    set x [expr {$core_lx + ($chain + 0.5) * $strip_width}]
+  } else {
+    set x [expr {$core_lx + 2.0 + ($chain - 13) * 2 * $scan_pitch}]
+  }
+  set x [snap $x 0.048]
+  place_pin -pin_name "scan_in_i\[$chain\]" -layer M5 \
+    -location [list [expr {$x + 0.012}] $die_bottom] -force_to_die_boundary
+  place_pin -pin_name "scan_out_o\[$chain\]" -layer M5 \
+    -location [list [expr {$x + 0.012 + $scan_pitch}] $die_bottom] -force_to_die_boundary
+}
+set x [snap [expr {$core_lx + 2.0 + 6 * $scan_pitch}] 0.048]
+foreach pin {scan_en_i scan_mode_i} {
+  place_pin -pin_name $pin -layer M5 -location [list [expr {$x + 0.012}] $die_bottom] \
+    -force_to_die_boundary
+  set x [expr {$x + $scan_pitch}]
+}
 place_pins -hor_layers M4 -ver_layers M5 {*}$excludes
 
 save_stage 1_floorplan

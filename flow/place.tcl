@@ -90,6 +90,9 @@ puts [format "lane capture flops fixed at the west edge: %d, at most %.2f um fro
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density
 
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
@@ -110,3 +113,6 @@ report_tns -digits 1
 report_design_area
 
 save_stage 4_place 1
+
+# Write the netlist for the scan shift simulation
+write_verilog $results_dir/4_place.v

@@ -53,3 +53,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [1.25, 1.25]
 output_ns = [2.5, 2.5]
+
+# Functional mode: the scan ports carry nothing, and get a small budget so
+# that every chain end is timed
+[[timing.port]]
+name = ["scan_in_i", "scan_out_o"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
