@@ -91,7 +91,8 @@
       "+test=registers",
       "+test=backpressure",
       "+test=mix",
-      "+test=first_frame"
+      "+test=first_frame",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

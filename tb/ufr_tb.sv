@@ -12,6 +12,7 @@ module ufr_tb;
   realtime     lane_half[2] = '{0.8, 0.8};
   realtime     lane_offset[2] = '{0.2371, 0.5913};
   bit          clocks_go = 0;
+  realtime     core_edge = 0;
   logic        clk_core = 0;
   logic        clk_ctrl = 0;
   logic [1:0]  lane_clk = '0;
@@ -119,6 +120,7 @@ module ufr_tb;
     #(1.0);
     forever begin
       clk_core = 1;
+      core_edge = $realtime;
       clk_ctrl = ~clk_ctrl;
       #(core_high);
       clk_core = 0;
@@ -167,7 +169,11 @@ module ufr_tb;
   bit         counting = 0;
   longint     window_words = 0;
   longint     lane_words[2] = '{0, 0};
+  realtime    word_time[2] = '{0.0, 0.0};
   int         uncertain_words[2] = '{0, 0};
+  realtime    marker_until[2] = '{0.0, 0.0};
+  int         repeat_left[2] = '{0, 0};
+  lane_word_t repeat_word[2];
 
   function automatic lane_word_t idle_word();
     lane_word_t word;
@@ -184,11 +190,28 @@ module ufr_tb;
     return $urandom_range(run_max, 1);
   endfunction
 
+  // Mark a codeword start on the lane's first port
+  function automatic lane_word_t marker_word();
+    lane_word_t word;
+    word = '0;
+    word.valid = 1;
+    word.codeword_start = 1;
+    word.header = HDR_CONTROL;
+    word.payload = {56'h0, TYPE_IDLE};
+    return word;
+  endfunction
+
   // Pick the next lane word
+  // A word picked now completes at the pins one and a half half-periods later.
   function automatic lane_word_t next_word(int lane);
     lane_word_t word;
     int         start;
     if (lane_raw[lane].size() > 0) return lane_raw[lane].pop_front();
+    if ($realtime + 1.5 * lane_half[lane] < marker_until[lane]) return marker_word();
+    if (repeat_left[lane] > 0) begin
+      repeat_left[lane]--;
+      return repeat_word[lane];
+    end
     if (!schedule_on[lane]) return idle_word();
     if (gap_percent > 0 && $urandom_range(99) < gap_percent) return idle_word();
     if (run_left[lane] > 0 && sources[run_port[lane]].take(word)) begin
@@ -212,6 +235,7 @@ module ufr_tb;
   function automatic void lane_word_done(int lane, lane_word_t word);
     if (!word.valid) return;
     lane_words[lane]++;
+    word_time[lane] = $realtime;
     if (counting) window_words++;
 
     // Count blocks sent during a reset release as maybe unaligned, because the FIFO may still drop them.
@@ -270,6 +294,7 @@ module ufr_tb;
   logic [197:0] held_bits = '0;
   bit          valid_waiting = 0;
   realtime     first_valid = 0;
+  realtime     core_release_time = -1.0;
 
   function automatic bit ready_choice();
     if (stream_hold) return 0;
@@ -310,6 +335,10 @@ module ufr_tb;
       return;
     end
     if ($isunknown(pb_valid_o)) model.error("stream: pb_valid_o is unknown");
+    if (pb_valid_o === 1'b1 && core_release_time >= 0 && $realtime < core_release_time + 256 * core_period) begin
+      model.error($sformatf("stream: beat %.1f cycles after the core reset ended, before the clear can end",
+                            ($realtime - core_release_time) / core_period));
+    end
     if (held && bits !== held_bits) model.error("stream: outputs changed while pb_ready_i was low");
     held = 0;
     if (pb_valid_o !== 1'b1) begin
@@ -628,6 +657,7 @@ module ufr_tb;
   task automatic release_resets();
     repeat (16) @(posedge clk_core);
     rst_core_n = 1;
+    core_release_time = $realtime;
     #(0.31);
     rst_ctrl_n = 1;
     #(0.23);
@@ -912,6 +942,22 @@ module ufr_tb;
     void'(source.add_frame(64, llid_of(3, 1), KIND_UNICAST, 0, 1));
     case_done(3, "missing codeword start");
 
+    // Leave out a codeword start on every port
+    // The block after index 26 and all blocks up to the next codeword start, a whole frame among them, are discarded
+    // and counted.
+    for (int port = 0; port < PORTS; port++) begin
+      source = sources[port];
+      source.add_idle(CODEWORD_BLOCKS);
+      source.missing_codeword_start();
+      void'(source.add_frame(64, llid_of(port, 0), KIND_UNICAST, 0, 0));
+      source.pad_codeword();
+      void'(source.add_frame(64, llid_of(port, 1), KIND_UNICAST, 0, 1));
+    end
+    wait_quiet();
+    model.settle();
+    for (int port = 0; port < PORTS; port++) read_port_counters(port, "missing codeword start on every port");
+    $display("errors: missing codeword start on every port checked at %0.0f ns", $realtime);
+
     // End a burst inside a frame
     source = sources[4];
     octets = source.new_frame(200, KIND_UNICAST, 0);
@@ -959,6 +1005,69 @@ module ufr_tb;
     void'(source.add_frame(64, llid_of(4, 3), KIND_UNICAST, 0, 1));
     case_done(4, "idle inside a frame");
 
+    // Flag a single block of a codeword on every port
+    // Only the flagged block carries the bit, so the port itself must mark the rest of the codeword.
+    for (int port = 0; port < PORTS; port++) begin
+      source = sources[port];
+      source.pad_codeword();
+      void'(source.add_frame(64, llid_of(port, 0), KIND_UNICAST, 0, 0));
+      source.add_idle(1);
+      source.mark_block_uncorrectable();
+      source.add_idle(1);
+      void'(source.add_frame(64, llid_of(port, 1), KIND_UNICAST, 0, 0));
+      source.pad_codeword();
+      void'(source.add_frame(64, llid_of(port, 2), KIND_UNICAST, 0, 0));
+      source.add_idle(1);
+      octets = source.new_frame(72, KIND_UNICAST, 0);
+      source.add_start(llid_of(port, 3));
+      for (int block = 0; block < 9; block++) begin
+        if (block == 3) source.mark_block_uncorrectable();
+        source.add_data(octets, 8 * block);
+      end
+      source.add_terminate(octets);
+      source.add_idle(1);
+      source.early_codeword_start();
+      void'(source.add_frame(64, llid_of(port, 0), KIND_GROUP, 0, 1));
+    end
+    wait_quiet();
+    model.settle();
+    for (int port = 0; port < PORTS; port++) read_port_counters(port, "one flagged block");
+    $display("errors: one flagged block per codeword on every port checked at %0.0f ns", $realtime);
+
+    // Cut frames back to back on every port
+    // Each port sends a frame cut by a good one, three starts in a row, an overlong frame without a terminate cut by a
+    // good one, and two good frames with no idle between them.
+    set_max_length(100);
+    for (int port = 0; port < PORTS; port++) begin
+      source = sources[port];
+      octets = source.new_frame(200, KIND_UNICAST, 0);
+      source.add_start(llid_of(port, 0));
+      for (int block = 0; block < 3; block++) source.add_data(octets, 8 * block);
+      void'(source.add_frame(64, llid_of(port, 1), KIND_UNICAST, 0, 0));
+      source.add_idle(1);
+      for (int frame = 0; frame < 2; frame++) begin
+        octets = source.new_frame(200, KIND_UNICAST, 0);
+        source.add_start(llid_of(port, frame));
+        for (int block = 0; block < 2; block++) source.add_data(octets, 8 * block);
+      end
+      void'(source.add_frame(64, llid_of(port, 2), KIND_VLAN, 0, 0));
+      source.add_idle(1);
+      octets = source.new_frame(200, KIND_UNICAST, 0);
+      source.add_start(llid_of(port, 3));
+      for (int block = 0; block < 15; block++) source.add_data(octets, 8 * block);
+      void'(source.add_frame(64, llid_of(port, 3), KIND_UNICAST, 0, 0));
+      void'(source.add_frame(64, llid_of(port, 0), KIND_UNICAST, 0, 0));
+      void'(source.add_frame(64, llid_of(port, 1), KIND_CONTROL, 0, 1));
+    end
+    wait_quiet();
+    model.settle();
+    for (int port = 0; port < PORTS; port++) begin
+      read_port_counters(port, "cuts back to back");
+      reg_expect(port_register(port, REG_FREE_WORDS), 32'd256, "cuts back to back: FREE_WORDS");
+    end
+    set_max_length(DEFAULT_MAX_LENGTH);
+    $display("errors: cuts, overlong cut and back-to-back frames on every port checked at %0.0f ns", $realtime);
+
     // Disable the port at the start
     set_enable(8'hDF);
     source = sources[5];
@@ -1005,6 +1114,22 @@ module ufr_tb;
     stall_end();
     case_done(3, "bank full");
     reg_expect(port_register(3, REG_FREE_WORDS), 32'd256, "bank full: FREE_WORDS after the drain");
+
+    // Refill a nearly full bank while the drain frees it
+    // Three frames leave 67 free words, and the stream resumes after two of the eight frames behind them.
+    $display("errors: bank of port 1 refilled while the drain frees it");
+    stall_begin();
+    source = sources[1];
+    for (int frame = 0; frame < 3; frame++) void'(source.add_frame(1000, llid_of(1, frame), KIND_UNICAST, 0, 0));
+    wait_sent(1);
+    reg_expect(port_register(1, REG_FREE_WORDS), 32'd67, "bank refill: FREE_WORDS before the refill");
+    seen = model.terminates_seen[1];
+    for (int frame = 0; frame < 8; frame++) begin
+      void'(source.add_frame(300 + 8 * frame, llid_of(1, frame % 4), KIND_UNICAST, 0, frame == 7));
+    end
+    while (model.terminates_seen[1] < seen + 2) @(posedge clk_core);
+    stall_end();
+    case_done(1, "bank refilled while draining");
 
     // Fill the queue of port 2
     // The good frame starts right after the terminate that is rolled back.
@@ -1102,6 +1227,47 @@ module ufr_tb;
     reg_expect(REG_LANE_OVERFLOW, 32'h0, "overflow: LANE_OVERFLOW after its read");
     for (int port = 0; port < PORTS; port++) model.chaos_end(port);
 
+    // Count every word of an overfed lane once
+    // Both lanes send blocks to unaligned ports faster than the core takes them, so each word is either dropped and
+    // counted in LANE_OVERFLOW or decoded and counted in UNALIGNED_BLOCKS.
+    lane_intake = '{0, 0};
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] overflow;
+      int          words;
+      words = 97 + round;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int index = 0; index < words; index++) begin
+          lane_word_t word;
+          word = marker_word();
+          word.codeword_start = 0;
+          word.port = 2'(index % 4);
+          lane_raw[lane].push_back(word);
+        end
+      end
+      while (lane_raw[0].size() > 0 || lane_raw[1].size() > 0) @(posedge clk_core);
+      repeat (100) @(posedge clk_core);
+      reg_read(REG_LANE_OVERFLOW, overflow);
+      for (int lane = 0; lane < 2; lane++) begin
+        int dropped;
+        int decoded;
+        dropped = int'(overflow[16 * lane +: 16]);
+        decoded = 0;
+        for (int port = 4 * lane; port < 4 * lane + 4; port++) begin
+          reg_read(port_register(port, 12'(4 * CNT_UNALIGNED)), value);
+          decoded += int'(value[15:0]);
+        end
+        if (dropped == 0 || dropped + decoded != words) begin
+          model.error($sformatf("overflow: lane %0d sent %0d words, %0d dropped and %0d decoded", lane, words, dropped,
+                                decoded));
+        end
+        if (round == 0) $display("overflow: lane %0d sent %0d words, %0d dropped", lane, words, dropped);
+      end
+    end
+    lane_intake = '{1, 1};
+    model.irq_must[IRQ_OVERFLOW0] = 1;
+    model.irq_must[IRQ_OVERFLOW1] = 1;
+    $display("overflow: dropped and decoded words add up in 6 rounds at %0.0f ns", $realtime);
+
     // Run each lane alone again
     for (int lane = 1; lane >= 0; lane--) begin
       for (int port = 4 * lane; port < 4 * lane + 4; port++) sources[port].refill = 1;
@@ -1128,10 +1294,13 @@ module ufr_tb;
   task automatic core_reset_release();
     core_in_reset = 0;
     rst_core_n = 1;
+    core_release_time = $realtime;
   endtask
 
   task automatic test_reset_core();
     logic [1:0] response;
+    realtime    release_time;
+    int         caught;
     start_up();
     configure(8'hFF);
     traffic(1);
@@ -1198,6 +1367,39 @@ module ufr_tb;
     repeat (10) @(posedge clk_core);
     core_reset_release();
 
+    // Assert the core reset at each phase of a read and a write
+    // A transaction that the reset catches must be answered with SLVERR and zero data, and one accepted before or
+    // after it is served normally.
+    $display("reset_core: reset at each phase of a register access, from %0.0f ns", $realtime);
+    caught = 0;
+    for (int trial = 0; trial < 18; trial++) begin
+      fork_done = 0;
+      fork
+        begin
+          if (trial % 2 == 0) axi_read(REG_ID, fork_value, fork_response);
+          else axi_write(REG_DEFAULT_QUEUE, 32'h33, 4'hF, fork_response);
+          fork_done = 1;
+        end
+      join_none
+      while (!axi_arvalid && !axi_awvalid) @(posedge clk_core);
+      repeat (trial / 2) @(posedge clk_core);
+      core_reset_assert();
+      repeat (8) @(posedge clk_core);
+      core_reset_release();
+      while (!fork_done) @(posedge clk_core);
+      if (fork_response === 2'b10) caught++;
+      if (trial % 2 == 0 && !(fork_response === 2'b00 && fork_value === ID_VALUE) &&
+          !(fork_response === 2'b10 && fork_value === 32'h0)) begin
+        model.error($sformatf("reset_core: read caught %0d cycles into the reset answered %b %08h", trial / 2,
+                              fork_response, fork_value));
+      end
+      if (trial % 2 == 1 && fork_response !== 2'b00 && fork_response !== 2'b10) begin
+        model.error($sformatf("reset_core: write caught %0d cycles into the reset answered %b", trial / 2,
+                              fork_response));
+      end
+    end
+    $display("reset_core: %0d of 18 accesses answered with SLVERR", caught);
+
     // Reset with a read response untaken
     $display("reset_core: reset with a read response not taken, at %0.0f ns", $realtime);
     response_hold = 1;
@@ -1217,20 +1419,40 @@ module ufr_tb;
       model.error($sformatf("reset_core: presented read response became %b %08h", fork_response, fork_value));
     end
 
-    // Release and access in the first cycle
+    // Send codeword starts on both lanes up to the release
+    // The last marker of each lane completes less than a lane cycle before the pin rises, so the FIFO must still
+    // drop it.
     schedule_on[0] = 0;
     schedule_on[1] = 0;
     for (int port = 0; port < PORTS; port++) begin
       sources[port].refill = 0;
       sources[port].restart();
     end
-    repeat (20) @(posedge clk_core);
+    marker_until = '{1.0e12, 1.0e12};
+    repeat (30) @(posedge clk_core);
+    @(negedge lane_clk[1]);
+    release_time = $realtime + 2 * lane_half[1] + 0.3;
+    marker_until = '{release_time - 0.2, release_time - 0.2};
+    #(release_time - $realtime);
+
+    // Release and access in the first cycle
     core_reset_release();
+    $display("reset_core: released at %0.0f ns with codeword starts just before, first access now", $realtime);
     reg_expect(REG_PORT_ENABLE, 32'h0, "reset_core: first access after the reset");
     reg_expect(REG_STATUS, 32'h1, "reset_core: STATUS in the clear");
-    wait_clear();
+
+    // Count blocks of ports that the markers must not have aligned
     lane_intake[0] = 1;
     lane_intake[1] = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int block = 0; block < 5; block++) begin
+        lane_word_t word;
+        word = marker_word();
+        word.codeword_start = 0;
+        lane_raw[lane].push_back(word);
+      end
+    end
+    wait_clear();
     configure(8'hFF);
     traffic(1);
     $display("reset_core: traffic again from %0.0f ns", $realtime);
@@ -1680,6 +1902,51 @@ module ufr_tb;
     $display("backpressure: stalls of 1 to 5 cycles at every beat position from %0.0f ns", $realtime);
     wait_ns(5000.0);
     traffic(0);
+
+    // Feed one port of each lane with minimum frames under a random stream
+    // Both lanes run slightly slower than alternate service, so no word may be lost.
+    ready_pattern = 0;
+    ready_random = 45;
+    lane_half = '{0.725, 0.725};
+    for (int pair = 0; pair < 4; pair++) begin
+      $display("backpressure: ports %0d and %0d at 1.45 ns lane cycles from %0.0f ns", pair, pair + 4, $realtime);
+      for (int port = 0; port < PORTS; port++) begin
+        sources[port].fixed_length = MIN_LENGTH;
+        sources[port].idle_max = 0;
+        sources[port].frames_per_burst = 30;
+        sources[port].refill = port % 4 == pair;
+      end
+      wait_ns(300.0);
+    end
+    traffic(0);
+    wait_quiet();
+
+    // Meet a dequeue with an enqueue on a queue of one
+    // Four minimum frames arrive back to back on one port behind a held stream, so that one waits in the queue. The
+    // stream resumes one core cycle later in each trial, and one trial makes the drain take the waiting frame in
+    // the cycle the last frame is queued. Each trial starts at the same lane clock phase against the core clock.
+    $display("backpressure: queue of one dequeued as the next frame arrives, from %0.0f ns", $realtime);
+    ready_random = 0;
+    lane_half = '{0.8, 0.8};
+    for (int port = 0; port < PORTS; port++) begin
+      for (int trial = 0; trial < 5; trial++) begin
+        int      seen;
+        realtime resume;
+        stall_begin();
+        do @(negedge lane_clk[port / 4]); while ($realtime - core_edge < 0.3 || $realtime - core_edge >= 0.49);
+        seen = model.terminates_seen[port];
+        for (int frame = 0; frame < 4; frame++) begin
+          void'(sources[port].add_frame(64, llid_of(port, frame), KIND_UNICAST, 0, frame == 3));
+        end
+        while (model.terminates_seen[port] < seen + 4) @(posedge clk_core);
+        resume = word_time[port / 4] + (4 + trial) * core_period;
+        if (resume > $realtime) #(resume - $realtime);
+        model.stall_until = $realtime;
+        stream_hold = 0;
+        while (model.expected[port].size() > 0) @(posedge clk_core);
+      end
+    end
+    traffic(0);
     final_checks();
     covered = 0;
     wanted = 0;
@@ -1772,6 +2039,205 @@ module ufr_tb;
     final_checks();
   endtask
 
+  // Map entries whose indices differ from index 0 in one bit
+  function automatic logic [7:0] bit_index(int step);
+    return (step == 0) ? 8'h00 : 8'(1 << (step - 1));
+  endfunction
+
+  function automatic logic [15:0] bit_llid(int port, int step);
+    return {8'(8'h60 + port), bit_index(step)};
+  endfunction
+
+  function automatic logic [31:0] bit_entry(int port, int step);
+    return {1'b1, 15'h0, 8'(8'h60 + port), 8'(8'h80 + 9 * port + step)};
+  endfunction
+
+  // Exercise tables, counters and interrupts
+  task automatic test_counters();
+    ufr_port_source source;
+    logic [31:0]    value;
+    logic [1:0]     response;
+    realtime        first_time;
+    realtime        last_time;
+    realtime        write_accept;
+    realtime        write_response;
+    realtime        quiet;
+    realtime        worst;
+    int             uncertain;
+    string          outcomes;
+    int             index;
+    start_up();
+    configure(8'hFF);
+    schedule_on[0] = 1;
+    schedule_on[1] = 1;
+
+    // Count entries 0 and 1 << k on every port
+    // Entry k takes k + 1 frames, so two indices that share a bank word read the wrong counts.
+    for (int port = 0; port < PORTS; port++) begin
+      for (int step = 0; step < 9; step++) table_write(port, bit_index(step), bit_entry(port, step));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      source = sources[port];
+      for (int round = 0; round < 9; round++) begin
+        for (int step = round; step < 9; step++) begin
+          void'(source.add_frame(64 + 8 * (step % 3), bit_llid(port, step), KIND_UNICAST, 0, 0));
+          source.add_idle(step % 2);
+        end
+      end
+      source.add_idle(1);
+      source.end_burst();
+    end
+    wait_quiet();
+    model.settle();
+    $display("counters: %0d frames counted on entries 0 and 1 << k at %0.0f ns", model.frames_delivered, $realtime);
+
+    // Write to the counter registers
+    reg_write(REG_TABLE_INDEX, {21'h0, 3'd3, bit_index(3)});
+    axi_write(REG_COUNT_FRAMES_CLEAR, 32'hFFFF_FFFF, 4'hF, response);
+    if (response !== 2'b00) model.error($sformatf("counters: write to COUNT_FRAMES_CLEAR answered %b", response));
+    axi_write(REG_COUNT_FRAMES, 32'hFFFF_FFFF, 4'hF, response);
+    if (response !== 2'b00) model.error($sformatf("counters: write to COUNT_FRAMES answered %b", response));
+    for (int port = 0; port < PORTS; port++) begin
+      for (int step = 0; step < 9; step++) check_entry(port, bit_index(step), 0, "counters: entry 0 and 1 << k");
+    end
+    $display("counters: entries read back at %0.0f ns", $realtime);
+
+    // Time counter reads against a burst of updates
+    // The queue of port 5 is filled behind a held stream, so the drain updates one entry as fast as it can.
+    index = llid_of(5, 0)[7:0];
+    reg_write(REG_TABLE_INDEX, {21'h0, 3'd5, 8'(index)});
+    quiet = 0;
+    for (int round = 0; round < 4; round++) begin
+      axi_read(REG_COUNT_FRAMES, value, response);
+      if (axi_response_time - axi_accept_time > quiet) quiet = axi_response_time - axi_accept_time;
+    end
+    stall_begin();
+    for (int frame = 0; frame < DESC_ENTRIES - 1; frame++) begin
+      void'(sources[5].add_frame(64, llid_of(5, 0), KIND_UNICAST, 0, frame == DESC_ENTRIES - 2));
+    end
+    wait_sent(5);
+    fork
+      stall_end();
+    join_none
+    while (stream_hold) @(posedge clk_core);
+    worst = 0;
+    for (int round = 0; round < 8; round++) begin
+      axi_read(REG_COUNT_FRAMES, value, response);
+      if (axi_response_time - axi_accept_time > worst) worst = axi_response_time - axi_accept_time;
+    end
+    $display("counters: COUNT_FRAMES answered within %.1f ns idle and %.1f ns under updates", quiet, worst);
+
+    // Allow 8 core cycles of wait for the drain and one control cycle of sampling
+    if (worst > quiet + 8 * core_period + 2 * core_period) begin
+      model.error($sformatf("counters: COUNT_FRAMES took %.1f ns during updates, %.1f ns without", worst, quiet));
+    end
+    wait_quiet();
+    model.settle();
+
+    // Clear the drop interrupt across the last of a run of drops
+    // Refused starts on disabled port 7 raise bit 2 once per lane cycle. Each run starts at a fixed lane phase, in
+    // the first or second core cycle of a control cycle, and the clearing write moves one core cycle later every
+    // two runs, so that some run meets the last event in the write's cycle. The pins cannot tell which run, so only
+    // writes answered before the last start or accepted 40 cycles after it are judged.
+    set_enable(8'h7F);
+    reg_write(REG_IRQ_ENABLE, 32'h04);
+    source = sources[7];
+    source.add_idle(1);
+    wait_sent(7);
+    uncertain = 0;
+    outcomes = "";
+    for (int trial = 0; trial < 30; trial++) begin
+      longint  words_before;
+      realtime target;
+      do @(negedge lane_clk[1]);
+      while ($realtime - core_edge < 0.3 || $realtime - core_edge >= 0.49 || clk_ctrl !== 1'(trial % 2));
+      words_before = lane_words[1];
+      for (int block = 0; block < 16; block++) source.add_start(llid_of(7, 0));
+      while (lane_words[1] == words_before) @(posedge clk_core);
+      first_time = word_time[1];
+      target = first_time + 23.0 + (trial / 2) * core_period;
+      if (trial == 28) target = first_time + 1.0;
+      if (trial == 29) target = first_time + 60.0 + 40 * core_period;
+      if (target > $realtime) #(target - $realtime);
+      axi_write(REG_IRQ_STATUS, 32'h04, 4'hF, response);
+      write_accept = axi_accept_time;
+      write_response = axi_response_time;
+      while (lane_words[1] < words_before + 16) @(posedge clk_core);
+      last_time = word_time[1];
+      repeat (60) @(posedge clk_core);
+      reg_read(REG_IRQ_STATUS, value);
+      outcomes = {outcomes, (value[2] === 1'b1) ? "1" : "0"};
+      if (write_response < last_time) begin
+        if (value[2] !== 1'b1) model.error($sformatf("counters: bit 2 clear after drops that followed run %0d", trial));
+      end else if (write_accept > last_time + 40 * core_period) begin
+        if (value[2] !== 1'b0) model.error($sformatf("counters: bit 2 set after a clear that followed run %0d", trial));
+      end else begin
+        uncertain++;
+      end
+    end
+    reg_write(REG_IRQ_STATUS, 32'h04);
+    model.clear_irq(5'h04);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    $display("counters: bit 2 after each of 30 runs %s, %0d too close to judge", outcomes, uncertain);
+
+    // Saturate UNALIGNED_BLOCKS on disabled port 2
+    // Lane 0 runs at nearly one word per core cycle to reach 65,535 blocks in about 47 us.
+    set_enable(8'h7B);
+    lane_half[0] = 0.36;
+    repeat_word[0] = marker_word();
+    repeat_word[0].codeword_start = 0;
+    repeat_word[0].port = 2'd2;
+    repeat_left[0] = 65540;
+    $display("counters: 65,540 unaligned blocks on disabled port 2 from %0.0f ns", $realtime);
+    while (repeat_left[0] > 0) @(posedge clk_core);
+    repeat (60) @(posedge clk_core);
+    lane_half[0] = 0.8;
+    read_port_counters(2, "counters: saturated");
+    read_port_counters(2, "counters: after the saturated read");
+    $display("counters: UNALIGNED_BLOCKS held at 65,535 and cleared by its read at %0.0f ns", $realtime);
+
+    // Reset the core with entries and counts in place
+    wait_quiet();
+    model.settle();
+    for (int port = 0; port < PORTS; port++) read_port_counters(port, "counters: before the core reset");
+    $display("counters: core reset with tables and counters loaded at %0.0f ns", $realtime);
+    core_reset_assert();
+    repeat (20) @(posedge clk_core);
+    core_reset_release();
+    lane_intake[0] = 1;
+    lane_intake[1] = 1;
+    wait_clear();
+
+    // Read every entry that was written before the reset
+    for (int port = 0; port < PORTS; port++) begin
+      for (int step = 0; step < 13; step++) begin
+        logic [7:0] entry;
+        entry = (step < 9) ? bit_index(step) : llid_of(port, step - 9)[7:0];
+        reg_write(REG_TABLE_INDEX, {21'h0, 3'(port), entry});
+        reg_expect(REG_LLID_ENTRY, 32'h0, "counters: LLID_ENTRY after the clear");
+        check_entry(port, entry, 0, "counters: entry after the clear");
+      end
+    end
+
+    // Write one port's entry and read the others
+    table_write(3, 8'h5C, 32'h8000_6C3A);
+    for (int port = 0; port < PORTS; port++) begin
+      reg_write(REG_TABLE_INDEX, {21'h0, 3'(port), 8'h5C});
+      reg_expect(REG_LLID_ENTRY, (port == 3) ? 32'h8000_6C3A : 32'h0, "counters: LLID_ENTRY of one port");
+    end
+    $display("counters: tables and counters read zero after the clear at %0.0f ns", $realtime);
+
+    // Send frames whose entries the clear removed
+    reg_write(REG_DEFAULT_QUEUE, {24'h0, MISS_QUEUE});
+    model.default_queue = MISS_QUEUE;
+    set_enable(8'hFF);
+    for (int port = 0; port < PORTS; port++) begin
+      void'(sources[port].add_frame(64, llid_of(port, port % 4), KIND_UNICAST, 0, 0));
+      void'(sources[port].add_frame(80, bit_llid(port, port + 1), KIND_UNICAST, 0, 1));
+    end
+    final_checks();
+  endtask
+
   // Select the run and start the watchdog
   initial begin
     realtime limit;
@@ -1782,7 +2248,7 @@ module ufr_tb;
     model = new(core_period);
     model.self_test();
     for (int port = 0; port < PORTS; port++) sources[port] = new(port);
-    limit = 30000.0;
+    limit = (test_name == "counters") ? 100000.0 : 30000.0;
     if (test_name == "overflow") begin
       lane_half[0] = 0.5;
       lane_half[1] = 0.5;
@@ -1812,6 +2278,7 @@ module ufr_tb;
       "backpressure": test_backpressure();
       "mix":         test_mix();
       "first_frame": test_first_frame();
+      "counters":    test_counters();
       default:       model.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

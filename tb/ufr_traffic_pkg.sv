@@ -9,6 +9,7 @@ package ufr_traffic_pkg;
     int          cw_index;
     int          codeword;
     bit          uncorrectable[int];
+    bit          flag_next;
     bit          skip_start;
     int          seq;
     lane_word_t  blocks[$];
@@ -30,6 +31,7 @@ package ufr_traffic_pkg;
       this.port = port;
       cw_index = 0;
       codeword = 0;
+      flag_next = 0;
       skip_start = 0;
       seq = 0;
       refill = 0;
@@ -65,7 +67,8 @@ package ufr_traffic_pkg;
         word.codeword_start = !skip_start;
         skip_start = 0;
       end
-      word.uncorrectable = uncorrectable.exists(codeword);
+      word.uncorrectable = uncorrectable.exists(codeword) || flag_next;
+      flag_next = 0;
       blocks.push_back(word);
       cw_index = (cw_index + 1) % CODEWORD_BLOCKS;
     endfunction
@@ -73,6 +76,11 @@ package ufr_traffic_pkg;
     // Inject codeword faults
     function void mark_next_uncorrectable();
       uncorrectable[codeword + 1] = 1;
+    endfunction
+
+    // Flag only the next block
+    function void mark_block_uncorrectable();
+      flag_next = 1;
     endfunction
 
     function void early_codeword_start();
