@@ -2,7 +2,7 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
-DESC_ENTRIES  ?= 20
+DESC_ENTRIES  ?= 24
 SEED          ?= 1
 
 SYN_DIR := $(BUILD)/syn
