@@ -79,7 +79,7 @@ reading of the plan.
        seven others drop good frames.
      - medium
      - Lossless depth stated for each maximum length in the plan; such
-       drops counted; 20 descriptors in this build.
+       drops counted; 24 descriptors in this build.
      - Bench run ``mix``
    * - R9
      - Ungated lane FIFO flops and SLVT leakage put idle power at about 17%

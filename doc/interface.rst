@@ -323,7 +323,7 @@ in its last word are zero. The words of a frame are returned when the drain
 has read its last word, and ``FREE_WORDS`` shows the words that no frame holds.
 A frame being received holds the words it has written so far.
 
-Each port has a descriptor queue of ``DESC_ENTRIES`` entries, 20 in this
+Each port has a descriptor queue of ``DESC_ENTRIES`` entries, 24 in this
 build. A good frame takes one entry until the drain starts to send it, and
 ``QUEUE_LEVEL`` shows the entries in use.
 

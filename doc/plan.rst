@@ -202,7 +202,7 @@ Descriptor queue depth
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``DESC_ENTRIES`` sets the descriptors per port. It is accepted from 8 to
-24 and is 20 in this build. The depth matters when the drain, serving ports
+24 and is 24 in this build. The depth matters when the drain, serving ports
 round robin, spends a long time on the other seven ports while one port
 receives minimum-size frames. A port at its full rate (156.25 M blocks per
 second) receives a 64-octet frame every 10 blocks, that is every 64 ns. One
@@ -231,10 +231,17 @@ the one being read.
      - 1813 cycles, 1285 ns
      - 22
 
-At 20 entries the block is lossless for this mix up to a ``MAX_LENGTH`` of
-about 3,800 octets. At 8 entries it would drop two or three frames of the
-2,000-octet mix. Such drops are counted in ``DROP_QUEUE_FULL``, and the mix
-testbench run checks the count at the chosen depth.
+At 24 entries the block is lossless for this mix at every ``MAX_LENGTH``
+up to the register's largest value, 4,095 octets. At 20 entries it would be
+lossless up to about 3,800 octets, and at 8 entries it would drop two or
+three frames of the 2,000-octet mix. Such drops are counted in
+``DROP_QUEUE_FULL``, and the mix testbench run checks the count at the
+chosen depth.
+
+The depth is the largest accepted value because the first placement held
+56,516 cells at 20 entries, far below the planned 85,000, and the
+requirements ask for the depth that comes nearest that size. At 24 entries
+the queues add about 2,300 flip-flops.
 
 Clocks
 ------

@@ -1,7 +1,7 @@
 // Upstream frame reassembly
 
 module ufr #(
-  parameter int DESC_ENTRIES = 20
+  parameter int DESC_ENTRIES = 24
 ) (
   // core clock and reset
   input  logic         clk_core_i,

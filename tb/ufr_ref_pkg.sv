@@ -5,7 +5,7 @@ package ufr_ref_pkg;
   // Build sizes
   localparam int PORTS              = 8;
   localparam int BANK_WORDS         = 256;
-  localparam int DESC_ENTRIES       = 20;
+  localparam int DESC_ENTRIES       = 24;
   localparam int CODEWORD_BLOCKS    = 27;
   localparam int MIN_LENGTH         = 64;
   localparam int DEFAULT_MAX_LENGTH = 2000;
