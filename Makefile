@@ -19,15 +19,16 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all test ci lint bench-signoff mutants early check-floorplan check-floorplan-bad \
-        picture signoff clean
+        route-signoff picture signoff clean
 
 # Every result from committed files
-all: place picture
+all: gds views picture
 
 # The test command, which CI runs
 test: ci
 
-ci: lint bench-signoff mutants synth equiv place early check-floorplan check-floorplan-bad
+ci: lint bench-signoff mutants synth equiv place early check-floorplan check-floorplan-bad \
+    scan-flush scan-flush-bad final route-signoff equiv-layout
 
 # Lint the RTL with the memory and clock gate models
 lint:
@@ -70,10 +71,15 @@ check-floorplan-bad:
 	grep -q '^FAIL  top routing layer setting' $(BUILD)/pnr/floorplan_bad.log
 	@echo "floorplan check failed on its bad case as expected"
 
+# Judge the routed layout's wiring and slack with the sign-off command
+route-signoff: $(BUILD)/pnr/final.def
+	$(SIGNOFF) --only routing,slack --out $(BUILD)/signoff/route
+
 # Draw the layout picture, and the small copy that the README shows
-picture: $(BUILD)/pnr/4_place.def
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl 2>&1 | tail -2
-	convert $(BUILD)/pnr/4_place.png -resize 420x -colors 64 doc/layout.png
+picture: $(BUILD)/pnr/final.def
+	PICTURE_DEF=$(BUILD)/pnr/final.def QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl 2>&1 | tail -2
+	convert $(BUILD)/pnr/final.png -resize 420x -colors 64 doc/layout.png
 
 # Run the whole sign-off, outside CI
 signoff: all

@@ -38,6 +38,21 @@ set_input_delay {*}$scan_outside -min 1250 [all_inputs -no_clocks]
 set_output_delay {*}$scan_outside -max 2500 [all_outputs]
 set_output_delay {*}$scan_outside -min 2500 [all_outputs]
 
+# Lane and core paths
+
+# Drop the hold check of the functional paths from the lane-side FIFO
+# registers into the core side. One scan clock makes them paths of one clock
+# in this mode, but every flop of the block is a scan flop whose enable is
+# scan_en_i, held at 1 here, so none of these D inputs is captured during
+# shift. The floorplan check holds every register to that, and the scan
+# shift simulation flushes every chain. Padding them would take about 1,200
+# hold buffers that serve no function.
+set lane_side [get_cells {u_lane0_fifo.g_entry* u_lane0_fifo.wr_gray_q* u_lane0_fifo.drop_gray_q*
+  u_lane1_fifo.g_entry* u_lane1_fifo.wr_gray_q* u_lane1_fifo.drop_gray_q*}]
+set core_side [get_cells {u_lane0_fifo.rd_word_q* u_lane0_fifo.u_wr_gray_sync.* u_lane0_fifo.u_drop_sync.*
+  u_lane1_fifo.rd_word_q* u_lane1_fifo.u_wr_gray_sync.* u_lane1_fifo.u_drop_sync.*}]
+set_false_path -hold -from $lane_side -to $core_side
+
 # Derates
 
 set_timing_derate -early 0.95

@@ -134,11 +134,15 @@ set counter_height [expr {[[[lindex $counters 0] getMaster] getHeight] / 1e3}]
 set group_pairs [expr {[llength $tables] / 2}]
 set group_width [expr {$group_pairs * ($table_width + $row_channel + $counter_width)}]
 set group_x [expr {$core_ux - $group_width}]
-set group_y [expr {$core_uy - 2 * $counter_height}]
+
+# Keep the two rows apart by five M4 tracks: abutted, the upper row's
+# lowest read pin had no legal access and the router left 16 markers there.
+set row_gap 0.96
+set group_y [expr {$core_uy - 2 * $counter_height - $row_gap}]
 for {set row 0} {$row < 2} {incr row} {
   set first [expr {$row * $group_pairs}]
   set last [expr {$first + $group_pairs - 1}]
-  set y [expr {$group_y + $row * $counter_height}]
+  set y [expr {$group_y + $row * ($counter_height + $row_gap)}]
   place_pairs [lrange $tables $first $last] [lrange $counters $first $last] $group_x $y $row_channel
 }
 puts [format "LLID and counter group %.2f x %.2f um at x %.2f" $group_width \

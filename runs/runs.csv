@@ -1,3 +1,9 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 01_first_synthesis,d10ac21,synthesis,0,0,,,,28900,estimate by synthesis; 50914 cells at 20 descriptors
 02_first_placement,6d75c98,placement,17.2,0,,,,31683,56516 placed cells; utilization 64.2%
+03_clock_trees,6d75c98,cts,30.5,0,10.5,,,32097,unstitched placement and uncommitted tree stage; 68853 instances; core 284 ps mean 35 ps spread at SS
+04_first_route,6d75c98,route,12.9,0,10.0,0,16,32196,16 markers at rd_out[0] of the upper LLID and counter row; extracted timing
+04_flip_trial,6d75c98,route,,,,,,,upper macro row flipped in a scratch floorplan; stopped at DRT-0073 with 796 pins off track
+04_gap_trial,6d75c98,route,35.4,0,3.4,0,0,32921,macro rows 0.96 um apart in a scratch floorplan; on the uncommitted scan stitching of the time
+05_stitched_route,774446d,route,29.0,0,3.1,0,16,32901,layout stages uncommitted; 69277 cells; core 283 ps 46 ps spread at SS; lane capture 127 and 121 ps
+05_stitched_route_gap,774446d,route,31.7,0,4.8,0,0,33018,macro rows 0.96 um apart in a scratch floorplan; sign-off +34.4 ps setup and +3.8 ps hold in func; shift hold -132.7 ps on 154 lane-to-core paths

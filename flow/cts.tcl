@@ -1,0 +1,244 @@
+# Clock trees
+
+source [file join [file dirname [info script]] corners.tcl]
+
+open_corners 4_place
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# Buffer each input port that meets logic directly
+# Placement buffers only the ports whose nets break a limit, and sign-off
+# wants a buffer between every switching port and the logic behind it.
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set buffered [expr {[llength $loads] == 1}]
+  foreach pin $loads {
+    if {![regexp {^(BUF|INV)} [get_property [$pin instance] ref_name]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered && [llength $loads] > 0} {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net $net \
+      -buffer_name input_buffer -net_name input_buffer
+    incr port_buffers
+  }
+}
+detailed_placement
+puts "input ports given a buffer: $port_buffers"
+
+# Price clock wires as M5, where the trunks run, rather than the platform's
+# average layer
+set_wire_rc -clock -layer M5
+
+# Take the memories off the core clock while the tree is built
+# They are hung on the register tree afterwards, so that no branch of their
+# own can clock them apart from the registers that feed them.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend memory_pins $pin
+    $pin disconnect
+  }
+}
+puts "memory clock pins taken off the tree: [llength $memory_pins]"
+
+# Build the trees
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -max_skew 40 -max_slew 60
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang each memory on a buffer of its own beside the nearest ungated leaf
+# The new buffer shares the leaf's input net, so the memory is clocked with
+# the registers that the leaf drives, and a single buffer input is all that
+# the branch above takes on.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*clk_core_i [$inst getName]]} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach pin $memory_pins {
+  set pin_box [$pin getBBox]
+  set best {}
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  lassign $best distance leaf
+  set net [[$leaf findITerm A] getNet]
+  set name [string map {\\ {} [ _ ] _ . _} [[$pin getInst] getName]]_clkbuf
+  set buffer [odb::dbInst_create $block $memory_buffer $name]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  puts [format "memory %s beside %s, %.1f um away" [[$pin getInst] getName] [$leaf getName] [expr {$distance / 1e3}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Even out the core tree around the memories' buffers
+repair_clock_tree -max_skew 40
+estimate_parasitics -placement
+
+# Shorten each lane tree to its capture flops
+# The lane tree is balanced over all of the lane's registers, so the capture
+# flops beside the pins wait for the FIFO entries behind their gates. Their
+# leaf buffers move up the tree one level at a time until the capture flops
+# are clocked within the insertion limit, with room left for routing.
+set capture_target 130
+foreach lane {0 1} {
+  set capture [list "u_lane${lane}_rx.rise_q*" "u_lane${lane}_rx.fall_q*"]
+  set pins [flop_clock_pins clk_lane$lane $capture]
+  set levels 0
+  while {1} {
+    set times [clock_arrivals $pins slow]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean <= $capture_target} {
+      break
+    }
+    set leaves {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match SDF* [[$inst getMaster] getName]] \
+          && ([string match "u_lane${lane}_rx.rise_q*" $name] || [string match "u_lane${lane}_rx.fall_q*" $name])} {
+        set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        if {[lsearch -exact $leaves $leaf] < 0} {
+          lappend leaves $leaf
+        }
+      }
+    }
+    set moved 0
+    foreach leaf $leaves {
+      set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {$parent eq "NULL"} {
+        continue
+      }
+      set input [$leaf findITerm A]
+      $input disconnect
+      $input connect [[[$parent getInst] findITerm A] getNet]
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+    incr levels
+    estimate_parasitics -placement
+  }
+  puts [format "lane %d capture flops raised %d levels, %.1f ps at the slow corner" $lane $levels $mean]
+}
+
+# Pad the control tree to the core tree's insertion
+# The control clock is the core clock divided by two at chip level and
+# edge-aligned with it at the pins, so both trees must reach their registers
+# together. The padding is a chain of buffers ahead of the control tree.
+set core_mean [mean_latency clk_core]
+set pad_net [[$block findBTerm clk_ctrl_i] getNet]
+set pad_box [[$block findBTerm clk_ctrl_i] getBBox]
+set pad_x [expr {[$pad_box xCenter] / 1e3}]
+set pad_y [expr {[$pad_box yCenter] / 1e3 - 4}]
+set pad_count 0
+set gap [expr {$core_mean - [mean_latency clk_ctrl]}]
+set stage 0
+while {$gap > $stage / 2} {
+  set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$pad_net getName]] \
+    -location [list $pad_x $pad_y] -buffer_name clk_ctrl_pad -net_name clk_ctrl_pad]
+  set_dont_touch $pad
+  incr pad_count
+  estimate_parasitics -placement
+  set last_gap $gap
+  set gap [expr {$core_mean - [mean_latency clk_ctrl]}]
+  set stage [expr {$last_gap - $gap}]
+}
+puts [format "control tree padded by %d buffers, %.1f ps from the core tree at the slow corner" $pad_count $gap]
+
+# Delay each lane data input to match the lane tree
+# The window is given at the pins and the capture flops are clocked behind
+# the lane tree, so without a matching delay on the data nearly all of the
+# margin lies on the setup side. Each round adds one buffer to every bit of
+# the lane while that moves the two margins closer together.
+foreach lane {0 1} {
+  lassign [lane_window $lane] setup hold
+  puts [format "lane %d before matching: setup %.1f ps at slow, hold %.1f ps at fast" $lane $setup $hold]
+  set stages 0
+  set step 0
+  while {$setup - $hold > $step} {
+    foreach port [get_ports lane${lane}_data_i*] {
+      set net [get_nets -of_objects $port]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net \
+        -buffer_name lane${lane}_delay -net_name lane${lane}_delay
+    }
+    incr stages
+    estimate_parasitics -placement
+    set last [list $setup $hold]
+    lassign [lane_window $lane] setup hold
+    set step [expr {([lindex $last 0] - $setup) + ($hold - [lindex $last 1])}]
+  }
+  puts [format "lane %d after %d stages: setup %.1f ps at slow, hold %.1f ps at fast" $lane $stages $setup $hold]
+
+  # Keep later repairs off the matched paths, cells and nets alike
+  foreach port [get_ports lane${lane}_data_i*] {
+    set net [get_nets -of_objects $port]
+    while {$net ne ""} {
+      set_dont_touch $net
+      set next ""
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [$pin instance]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+          set_dont_touch $cell
+          set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+      set net $next
+    }
+  }
+}
+
+# Read the constraints again, now that port budgets can follow the trees
+set ::clock_tree_built 1
+if {[info exists ::env(SDC_FILE)]} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc $repo_dir/constraints/ufr_flow.sdc
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_stage tree
+
+# Repair setup at the slow corner and hold at the fast one
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_stage cts
+report_trees
+report_lanes
+report_gating
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 1
+puts "cts: [expr {[clock seconds] - $started}] s"
+
+save_stage 5_cts
