@@ -126,20 +126,27 @@ $(SYN_DIR)/equiv_layout.pass: $(LAYOUT_NETLIST) $(SYN_DIR)/run/ufr.v
 # Each stage is a script flow/SCRIPT.tcl that reads the result of the stage
 # before it from RESULTS_DIR and writes RESULT.odb there. The router runs it
 # with a pinned thread count, and it reruns when the content of a script,
-# the constraints or the earlier result changes.
-LAYOUT_STAGES := floorplan:1_floorplan pdn:2_pdn scan_swap:3_scan place:4_place
+# the files it sources, the constraints or the earlier result changes.
+LAYOUT_STAGES := floorplan:1_floorplan pdn:2_pdn scan_swap:3_scan place:4_place \
+  cts:5_cts route:6_route finish:final
 LAYOUT_COMMON := flow/common.tcl constraints/ufr_flow.sdc constraints/ufr_func.sdc
+
+# Files that a stage sources beside its own script
+LAYOUT_EXTRA_place  := flow/scan_stitch.tcl
+LAYOUT_EXTRA_cts    := flow/corners.tcl
+LAYOUT_EXTRA_route  := flow/corners.tcl
+LAYOUT_EXTRA_finish := flow/corners.tcl
 
 define layout_stage
 $(PNR_DIR)/$(2).sha256: FORCE $(3)
-	$$(call content_stamp,flow/$(1).tcl $(LAYOUT_COMMON) $(3),THREADS=$(THREADS))
+	$$(call content_stamp,flow/$(1).tcl $(LAYOUT_EXTRA_$(1)) $(LAYOUT_COMMON) $(3),THREADS=$(THREADS))
 
 $(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).sha256
 	@echo "layout: $(1) -> $(2)"
 	RESULTS_DIR=$(PNR_DIR) NETLIST=$(SYN_DIR)/ufr.v SDC_FILE=constraints/ufr_flow.sdc \
 	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
-	  2>&1 | tee $(PNR_DIR)/$(2).log | grep -Ei '^(wrote|error)'
+	  2>&1 | tee $(PNR_DIR)/$(2).log | grep -Ei '^(wrote|error|[a-z_]+: setup|router violations)'
 endef
 
 # Chain the stages, each on the result of the one before
@@ -148,13 +155,54 @@ $(foreach stage,$(LAYOUT_STAGES),\
   $(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(layout_previous)))\
   $(eval layout_previous = $(PNR_DIR)/$(word 2,$(subst :, ,$(stage))).odb))
 
-# The scan and placement stages also write a DEF beside their database
+# The scan, placement and final stages also write a DEF beside their
+# database, the final stage also the netlist and the abstract
 $(PNR_DIR)/3_scan.def: $(PNR_DIR)/3_scan.odb ;
 $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb ;
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/views/ufr.lef: $(PNR_DIR)/final.odb ;
 
-.PHONY: floorplan place
+# GDS merge in KLayout, with the platform's layer map and the kit's cell layouts
+LAYOUT_MACROS := fakeram_256x128 fakeram7_256x32 fakeram_256x64
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py
+	@echo "layout: final.def -> final.gds"
+	klayout -zz -r flow/stream.py -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ \
+	  -rd platform_dir=$(FLOW_HOME)/platforms/asap7 -rd macros="$(LAYOUT_MACROS)" \
+	  2>&1 | tee $(PNR_DIR)/final_gds.log | grep -E '^(read|copied|cells|wrote)'
+
+# Hand-off timing views, each corner and mode in a session of its own
+VIEW_CORNERS := slow typical fast
+VIEW_INPUTS  := $(PNR_DIR)/final.odb flow/views.tcl flow/common.tcl \
+  constraints/ufr_func.sdc constraints/ufr_shift.sdc
+VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/ufr_$(corner).lib $(PNR_DIR)/views/ufr_$(corner).spef) \
+  $(PNR_DIR)/views/ufr_func.sdc $(PNR_DIR)/views/ufr_shift.sdc $(PNR_DIR)/views/ufr.lef
+
+# Run the view script for a corner and a mode
+define view_session
+	@mkdir -p $(PNR_DIR)/views
+	@echo "layout: views, $(2) mode at the $(1) corner"
+	RESULTS_DIR=$(PNR_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) FLOW_HOME=$(FLOW_HOME) \
+	  laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl \
+	  2>&1 | tee $(PNR_DIR)/views_$(2)_$(1).log | grep -Ei '^(wrote|error)'
+endef
+
+$(PNR_DIR)/views/ufr_%.lib: $(VIEW_INPUTS)
+	$(call view_session,$*,func)
+
+$(PNR_DIR)/views/ufr_%.spef: $(PNR_DIR)/views/ufr_%.lib ;
+$(PNR_DIR)/views/ufr_func.sdc: $(PNR_DIR)/views/ufr_slow.lib ;
+
+$(PNR_DIR)/views/ufr_shift.sdc: $(VIEW_INPUTS)
+	$(call view_session,slow,shift)
+
+.PHONY: floorplan place cts route final gds views
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/4_place.def
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+final: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds
+views: $(VIEW_FILES)
 
 # Simulation
 
