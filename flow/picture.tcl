@@ -23,6 +23,10 @@ foreach macro $macro_masters {
 }
 read_def $def_file
 
-# Draw cells and macros, leaving out the layers
-save_image -resolution 0.25 -display_option {Layers/* false} [file normalize $png_file]
+# Draw cells, macros and the M4 and M5 wiring, leaving out fill and taps
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Layers/M5" visible true
+save_image -resolution 0.25 [file normalize $png_file]
 puts "wrote $png_file"

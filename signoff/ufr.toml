@@ -4,6 +4,9 @@ include = "signoff/ufr.limits.toml"
 design = "design.json"
 patience = 3
 
+# The control clock is the core clock divided by two at chip level, edge-aligned
+related_clocks = [["clk_core", "clk_ctrl"]]
+
 [files]
 synth = "build/syn/ufr.v"
 def = "build/pnr/final.def"
@@ -61,3 +64,28 @@ name = ["scan_in_i", "scan_out_o"]
 modes = ["func"]
 input_ns = [0.0, 0.100]
 output_ns = [0.0, 0.100]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr_i[0]", "s_axil_awaddr_i[1]", "s_axil_araddr_i[0]", "s_axil_araddr_i[1]",
+         "s_axil_wdata_i[16]", "s_axil_wdata_i[17]", "s_axil_wdata_i[18]", "s_axil_wdata_i[19]", "s_axil_wdata_i[20]", "s_axil_wdata_i[21]", "s_axil_wdata_i[22]", "s_axil_wdata_i[23]", "s_axil_wdata_i[24]", "s_axil_wdata_i[25]", "s_axil_wdata_i[26]", "s_axil_wdata_i[27]", "s_axil_wdata_i[28]", "s_axil_wdata_i[29]", "s_axil_wdata_i[30]"]
+reason = "registers sit at word-aligned offsets, so address bits 1 and 0 are ignored, and no register field uses write data bits 30 to 16"
+
+# Crossings between the lane clocks and the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0_fifo.wr_gray_q", "u_lane0_fifo.rd_gray_q", "u_lane0_fifo.drop_gray_q",
+        "u_lane1_fifo.wr_gray_q", "u_lane1_fifo.rd_gray_q", "u_lane1_fifo.drop_gray_q"]
+reason = "Gray-coded FIFO pointers and drop counts through two-flop synchronizers; one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0_fifo.g_entry[*].word_q", "u_lane1_fifo.g_entry[*].word_q"]
+reason = "FIFO words, read by the core only after the synchronized write pointer has passed them; the pointer is published a lane cycle after the word is written"
+
+# Reset pins into their synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_ni", "rst_ctrl_ni", "rst_lane0_ni", "rst_lane1_ni"]
+reason = "asynchronous reset pins, asserted and released through two-flop synchronizers in each domain"

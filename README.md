@@ -7,40 +7,49 @@ codeword or fails a check, and streams the good frames to the packet buffer
 on a 128-bit valid/ready interface. It is one flat block in ASAP7 at
 1.41 GHz, with 24 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed layout of commit 6d75c98, drawn by `make picture`
-(flow/picture.tcl, reduced for this page): frame banks on the south edge,
-LLID tables and counter banks in the north-east, logic in the centre.
+The picture is the routed layout of commit f2d6256 with its M4 and M5
+wiring, drawn by `make picture` (flow/picture.tcl, reduced for this page):
+frame banks on the south edge, LLID tables and counter banks in the
+north-east, lane pins on the west edge, stream pins on the east edge.
 
-**Status: not signed off.** The design is placed at full size; clock trees,
-routing, GDS and the whole sign-off run are not done yet. Open items are in
-`signoff/pending` and below.
+**Status: not signed off.** The layout is routed, streamed to GDS and
+judged by the whole sign-off command in both modes; the items that fail are
+listed in `signoff/pending` and under Open items below.
 
 ## Targets
 
 Each figure names the run and the commit that made it. Run records are in
-`runs/`.
+`runs/`. Flow figures come from the layout stages' own reports; sign-off
+figures from `signoff run signoff/ufr.toml`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 709 ps, slack >= 0 | +17.2 ps after placement | 02_first_placement, 6d75c98 |
-| Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | early sign-off, 6d75c98 |
-| Port budgets | as specified | sdc and constrained checks pass | early sign-off, 6d75c98 |
-| Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained`, 0697e0b |
+| Core clock, setup at SS (0.63 V, 100 C) | 709 ps, slack >= 0 | +24.6 ps routed (flow); slack check passes in both modes at every corner | 06_first_signoff, f2d6256 |
+| Hold at FF | slack >= 0 | +5.7 ps routed (flow) | 06_first_signoff, f2d6256 |
+| Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | 06_first_signoff, f2d6256 |
+| Lane clock insertion to the capture flops | <= 150 ps | 119.6 / 116.2 ps rise, 128.2 / 125.0 ps fall at SS (lane 0 / 1) | lane report, f2d6256 |
+| Lane capture-flop spread | <= 25 ps | 7.3 / 6.4 ps at SS | lane report, f2d6256 |
+| Lane window slack at SS, setup / hold | >= 0 | +81.0 / +33.3 ps lane 0, +80.8 / +42.5 ps lane 1 | lane report, f2d6256 |
+| Lane window slack at FF, setup / hold | >= 0 | +96.1 / +73.3 ps lane 0, +95.6 / +78.0 ps lane 1 | lane report, f2d6256 |
+| Core clock insertion delay | <= 380 ps | 310.5 ps latest, 287.0 ps mean at SS (flow) | 06_first_signoff, f2d6256 |
+| Core clock skew | <= 60 ps | 47.6 ps at SS (flow) | 06_first_signoff, f2d6256 |
+| Control clock against core | edge-aligned | 278.4 ps mean against 287.0 ps at SS (flow) | 06_first_signoff, f2d6256 |
+| Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained`, 8bde3a5 |
 | First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule; at most 19.1 from the lane pins in the bench (bound 20) | bench `sustained`, 0697e0b |
-| Utilization at the floorplan | 63% | 62.9% | 02_first_placement, 6d75c98 |
-| Core aspect | 1.2 tall to 1 wide | 1.202 (203.04 x 244.08 um) | 02_first_placement, 6d75c98 |
-| Placed cells | about 85,000 | 56,516 | 02_first_placement, 6d75c98 |
-| SRAM macros | 24 | 24 | 02_first_placement, 6d75c98 |
+| Utilization at the floorplan | 63% | 63.8% after placement; 62.9% at the floorplan | 02_first_placement, 6d75c98 |
+| Core aspect | 1.2 tall to 1 wide | 1.202 | 02_first_placement, 6d75c98 |
+| Routed cells (no taps or fill) | about 85,000 | 78,697 | 06_first_signoff, f2d6256 |
+| SRAM macros | 24 | 24 | 06_first_signoff, f2d6256 |
+| Router violations | 0 | 0 | 06_first_signoff, f2d6256 |
 | SLVT share | at most 25% | 0% after synthesis | 01_first_synthesis, d10ac21 |
-| RTL coverage | 90% lines and branches | 99.0% lines, 97.7% branches | sign-off coverage, 0697e0b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), control met | sign-off mutants, 0697e0b |
-| Lane clock trees | insertion <= 150 ps, spread <= 25 ps | not measured yet | |
-| Core clock tree | insertion <= 380 ps, skew <= 60 ps | not measured yet | |
+| Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check, f2d6256 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.3% branches | bench extension, ca1cad5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (seed 1); 29 of 30 and 18 of 20 (seed 2) | bench extension, ca1cad5 |
 | Idle power | at most 15% of full load | not measured yet | |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Signal layers | M1 to M7 | set in the flow; not routed yet | |
+| Static IR drop | at most 3% per rail | see 06_first_signoff | |
+| Signal layers | M1 to M7 | routed on M1 to M7 | 06_first_signoff, f2d6256 |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -55,8 +64,8 @@ says which tool runs each step. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make` | Synthesis, floorplan, power grid, scan flop swap, placement and the picture |
-| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, mutants, synthesis with its equivalence proof, the layout to placement, the early sign-off run on the placed design and the floorplan check with its bad case |
+| `make` | Synthesis, floorplan, power grid, scan flop swap and stitching, placement, clock trees, routing, GDS, the hand-off views (LEF, Liberty and SPEF per corner, SDC per mode, netlist) and the picture |
+| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, mutants, synthesis with its equivalence proof, the layout through detailed routing, the early sign-off run on the placed design, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the sign-off command's routing and slack checks on the routed layout, and the equivalence proof of the routed netlist |
 | `make sim-TEST` | One testbench run in the simulator, for example `make sim-sustained` |
 | `make model` | The two protocol models (needs the Debian package rumur), outside CI |
 | `make signoff` | The whole sign-off |
@@ -72,8 +81,8 @@ content of their inputs changes.
 | `tb/` | Self-checking testbench, reference model, and the project's models of the memories and the clock gate cell |
 | `model/` | Murphi models of the frame protocol and the counter pipeline |
 | `constraints/` | One SDC for each mode (`func`, `shift`) and the layout flow's SDC |
-| `flow/` | Layout stages: floorplan, power grid, scan swap, placement, picture |
-| `checks/` | Floorplan and scan check of the placed design |
+| `flow/` | Layout stages: floorplan, power grid, scan swap, placement with scan stitching, clock trees, routing, final views, GDS merge, picture |
+| `checks/` | Floorplan and scan check, and the project's own measurements (lane and clock reports, idle power, SLVT share, utilization) |
 | `tools/` | Tool commands, synthesis script and tool notes |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Plan, interface specification, design review, protocol models |
@@ -82,9 +91,8 @@ content of their inputs changes.
 
 ## Open items
 
-- Clock trees, routing, GDS, hand-off views and the whole sign-off in both
-  modes are not done.
-- Scan chains are swapped but not stitched.
-- The mutant bar is missed (24 of 30 caught, 26 needed); the survivors get
-  directed tests.
-- Idle power, IR drop, lane and core clock trees are not measured.
+- The whole sign-off of commit f2d6256 is recorded in
+  `runs/06_first_signoff.rst`; the checks it failed are listed in
+  `signoff/pending`.
+- Idle power is not measured yet.
+- RTL freeze is not declared.
