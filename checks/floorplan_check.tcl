@@ -284,7 +284,7 @@ proc check_layout {def_file} {
     } else {
       set group_east [expr {max($group_east, [$box xMax])}]
       set group_west [expr {min($group_west, [$box xMin])}]
-      if {[$box yMax] < $core_uy - [$master getHeight]} {
+      if {[$box yMax] < $core_uy - [$master getHeight] - round(1000 * $::macro_row_gap)} {
         lappend north_misses [$inst getName]
       }
     }

@@ -42,6 +42,7 @@ set core_utilization 0.63
 set core_aspect 1.2
 set core_margin 2.16
 set macro_halo 1.08
+set macro_row_gap 0.96
 set min_row_width 14.0
 set min_routing_channel 8.0
 set placement_grid 2.16

@@ -137,7 +137,7 @@ set group_x [expr {$core_ux - $group_width}]
 
 # Keep the two rows apart by five M4 tracks: abutted, the upper row's
 # lowest read pin had no legal access and the router left 16 markers there.
-set row_gap 0.96
+set row_gap $macro_row_gap
 set group_y [expr {$core_uy - 2 * $counter_height - $row_gap}]
 for {set row 0} {$row < 2} {incr row} {
   set first [expr {$row * $group_pairs}]
