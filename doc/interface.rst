@@ -577,7 +577,8 @@ and each reset pin must stay low for at least 5 ns, so that both sides of a
 lane FIFO see it. The core reset reaches the core logic two core cycles after the
 AXI4-Lite engine has seen it, so the engine lowers its ready outputs before
 the core enters reset, and no transfer is accepted while the core is in
-reset.
+reset. The core logic, ``pb_valid_o`` included, is in reset at most six core
+cycles after ``rst_core_ni`` falls.
 
 .. list-table::
    :header-rows: 1

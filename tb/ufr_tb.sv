@@ -1284,7 +1284,7 @@ module ufr_tb;
     rst_core_n = 0;
     lane_intake[0] = 0;
     lane_intake[1] = 0;
-    repeat (4) @(posedge clk_core);
+    repeat (6) @(posedge clk_core);
     core_in_reset = 1;
     model.reset_all();
     held = 0;

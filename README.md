@@ -54,6 +54,12 @@ figures from `signoff run signoff/ufr.toml`.
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
 
+## RTL freeze
+
+The RTL is frozen at commit 8bde3a5, the last change to `rtl/` (the
+descriptor queue depth set to 24). From then on a change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit.
+
 ## Building
 
 You need the installed sign-off command `signoff`, which is the project's
@@ -95,4 +101,3 @@ content of their inputs changes.
   `runs/06_first_signoff.rst`; the checks it failed are listed in
   `signoff/pending`.
 - Idle power is not measured yet.
-- RTL freeze is not declared.
