@@ -43,12 +43,12 @@ figures from `signoff run signoff/ufr.toml`.
 | Routed cells (no taps or fill) | about 85,000 | 78,697 | 06_first_signoff, f2d6256 |
 | SRAM macros | 24 | 24 | 06_first_signoff, f2d6256 |
 | Router violations | 0 | 0 | 06_first_signoff, f2d6256 |
-| SLVT share | at most 25% | 0% after synthesis | 01_first_synthesis, d10ac21 |
+| SLVT share | at most 25% | 0% of the routed cells | SLVT share check, f2d6256 |
 | Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check, f2d6256 |
 | RTL coverage | 90% lines and branches | 99.8% lines, 98.3% branches | bench extension, ca1cad5 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (seed 1); 29 of 30 and 18 of 20 (seed 2) | bench extension, ca1cad5 |
-| Idle power | at most 15% of full load | not measured yet | |
-| Static IR drop | at most 3% per rail | see 06_first_signoff | |
+| Idle standard-cell power | at most 15% of full load | 56.1% at TT, 57.4% at SS (missed) | idle power check, f2d6256 |
+| Static IR drop | at most 3% per rail | ir check passes | 06_first_signoff, f2d6256 |
 | Signal layers | M1 to M7 | routed on M1 to M7 | 06_first_signoff, f2d6256 |
 
 The block is one flat level, so flat timing across a hierarchy does not
@@ -100,4 +100,8 @@ content of their inputs changes.
 - The whole sign-off of commit f2d6256 is recorded in
   `runs/06_first_signoff.rst`; the checks it failed are listed in
   `signoff/pending`.
-- Idle power is not measured yet.
+- Idle power misses its limit by far (56.1% of full load against 15%):
+  the clock trees above the clock gates and the ungated memory input
+  registers keep running in idle.
+- Gate-level runs of reset_core failed from one random start; the bench's
+  reset wait is corrected, and the gate-level runs are not repeated yet.
