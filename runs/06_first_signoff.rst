@@ -82,7 +82,8 @@ Three checks failed, each for a cause in the project's own files:
 - crossings: the lane-to-core crossings had no ``[[crossing]]`` entries
   yet, and the core and control clocks were not declared related. The
   Gray pointers, the FIFO words qualified by them, the reset pins and the
-  lane chains' scan outputs are now listed.
+  lane chains' scan outputs are now listed, and a rerun of the check
+  passed (6 of 6 items).
 - gatesim: ``reset_core`` failed on the synthesized and the final netlist
   from one random start (``ERROR: stream: pb_valid_o is not low during a
   core reset``). The bench judged ``pb_valid_o`` four core cycles after the
