@@ -44,8 +44,7 @@ Clock trees at SS after routing: ``clk_core`` 262.9 to 310.5 ps (spread
 47.6 ps), ``clk_ctrl`` 277.7 to 278.8 ps, lane 0 capture flops 102.9 to
 118.7 ps, lane 1 capture flops 105.3 to 111.5 ps.
 
-The sign-off report, check by check, as far as the run had come when this
-record was written::
+The sign-off report, check by check::
 
    PASS  lock         2 of 2 items passed
    PASS  size         2 of 2 items passed
@@ -72,8 +71,21 @@ record was written::
    PASS  ir           2 of 2 items passed
    PASS  macros       15 of 15 items passed
    FAIL  gatesim      22 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF FAIL ufr (not signed off): 25 passed; failed: gatesim,
+     structure, crossings, record; not applicable: frozen, antenna,
+     rebuilt, levels, faults
 
-Three checks failed, each for a cause in the project's own files:
+The run took 61 minutes. Its figures include setup slack +22.8 ps and hold
+slack +4.7 ps over both modes and all corners, 54,180 synthesized cells,
+a die of 53,496 um2 (211.68 x 252.72 um), a core of 51,508 um2, 14,571 um2
+of cells and 159.9 mW at the workload. The mutant draw of this run caught
+26 of 30 (survivors in the lane arbiter's turn, one descriptor entry bit, a
+clock gate's test enable and a counter's saturation value).
+
+Four checks failed. Three had a cause in the project's own files:
 
 - structure: 19 unread inputs, bits 1 and 0 of both AXI4-Lite addresses and
   write data bits 30 to 16, which no register uses. They are now listed
@@ -92,9 +104,11 @@ Three checks failed, each for a cause in the project's own files:
   core reset at six core cycles, and the bench waits that long; it passes
   on the RTL, and the gate-level runs were not repeated.
 
+- record: ``runs/signoff.csv`` does not exist yet; the next whole run is
+  made with ``--record`` to write it.
+
 The slack check passed in both modes after the shift mode constraint drops
 the hold check of the lane-to-core FIFO paths, which scan shift never
 captures; the layout stages had found -132.7 ps of shift hold there
-before. The drc, mutants, goals and record checks had not reported when
-this record was written. Not run here: the idle power ratio, which the
+before. Not run here: the idle power ratio, which the
 project's own script measures (56.1% of full load at TT, missed).
