@@ -26,8 +26,8 @@ figures from `signoff run signoff/ufr.toml`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 709 ps, slack >= 0 | +24.6 ps routed (flow); slack check passes in both modes at every corner | 06_first_signoff, f2d6256 |
-| Hold at FF | slack >= 0 | +5.7 ps routed (flow) | 06_first_signoff, f2d6256 |
+| Setup, both modes, every corner | 709 ps, slack >= 0 | +22.8 ps (sign-off); +24.6 ps at SS by the flow | 06_first_signoff, f2d6256 |
+| Hold, both modes, every corner | slack >= 0 | +4.7 ps (sign-off); +5.7 ps at FF by the flow | 06_first_signoff, f2d6256 |
 | Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | 06_first_signoff, f2d6256 |
 | Lane clock insertion to the capture flops | <= 150 ps | 119.6 / 116.2 ps rise, 128.2 / 125.0 ps fall at SS (lane 0 / 1) | lane report, f2d6256 |
 | Lane capture-flop spread | <= 25 ps | 7.3 / 6.4 ps at SS | lane report, f2d6256 |
@@ -42,11 +42,12 @@ figures from `signoff run signoff/ufr.toml`.
 | Core aspect | 1.2 tall to 1 wide | 1.202 | 02_first_placement, 6d75c98 |
 | Routed cells (no taps or fill) | about 85,000 | 78,697 | 06_first_signoff, f2d6256 |
 | SRAM macros | 24 | 24 | 06_first_signoff, f2d6256 |
-| Router violations | 0 | 0 | 06_first_signoff, f2d6256 |
+| Die and core | | die 211.68 x 252.72 um (53,496 um2), core 207.36 x 248.40 um (51,508 um2) | 06_first_signoff, f2d6256 |
+| Router violations | 0 | 0; sign-off routing, drc and lvs pass | 06_first_signoff, f2d6256 |
 | SLVT share | at most 25% | 0% of the routed cells | SLVT share check, f2d6256 |
 | Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check, f2d6256 |
 | RTL coverage | 90% lines and branches | 99.8% lines, 98.3% branches | bench extension, ca1cad5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (seed 1); 29 of 30 and 18 of 20 (seed 2) | bench extension, ca1cad5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, control met (sign-off draw); 28 of 30 and 29 of 30 in two earlier draws at 20 descriptors | 06_first_signoff, f2d6256 |
 | Idle standard-cell power | at most 15% of full load | 56.1% at TT, 57.4% at SS (missed) | idle power check, f2d6256 |
 | Static IR drop | at most 3% per rail | ir check passes | 06_first_signoff, f2d6256 |
 | Signal layers | M1 to M7 | routed on M1 to M7 | 06_first_signoff, f2d6256 |
