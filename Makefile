@@ -81,9 +81,9 @@ picture: $(BUILD)/pnr/final.def
 	  openroad -exit -no_init flow/picture.tcl 2>&1 | tail -2
 	convert $(BUILD)/pnr/final.png -resize 420x -colors 64 doc/layout.png
 
-# Run the whole sign-off, outside CI
+# Run the whole sign-off and the project's own measurements, outside CI
 signoff: all
-	$(SIGNOFF)
+	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

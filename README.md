@@ -75,7 +75,7 @@ says which tool runs each step. The ASAP7 platform is read from
 | `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, mutants, synthesis with its equivalence proof, the layout through detailed routing, the early sign-off run on the placed design, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the sign-off command's routing and slack checks on the routed layout, and the equivalence proof of the routed netlist |
 | `make sim-TEST` | One testbench run in the simulator, for example `make sim-sustained` |
 | `make model` | The two protocol models (needs the Debian package rumur), outside CI |
-| `make signoff` | The whole sign-off |
+| `make signoff` | The whole sign-off, then the project's own measurements (`make checks`: reset check in four states, lane and clock reports, idle power ratio, SLVT share, utilization; `make checks-bad` shows each failing on its bad case) |
 
 `build/` holds every result and is not committed. Stages rerun when the
 content of their inputs changes.
