@@ -8,7 +8,7 @@ bank, drops each frame that touches an uncorrectable codeword or fails a
 check, and streams the good frames out on a 128-bit valid/ready interface.
 There is one instance per chip. It is one flat level in ASAP7, closed at
 1.41 GHz at the slow corner (SS, 0.63 V, 100 C), with 24 SRAM macros and
-about 85,000 placed cells.
+about 78,700 routed cells (85,000 were planned).
 
 This document is the specification of the block's structure, clocks,
 resets, floorplan and margins. What you see at the ports and registers is
@@ -242,6 +242,13 @@ The depth is the largest accepted value because the first placement held
 56,516 cells at 20 entries, far below the planned 85,000, and the
 requirements ask for the depth that comes nearest that size. At 24 entries
 the queues add about 2,300 flip-flops.
+
+The planned size of 85,000 placed cells was an estimate. At 24 entries, the
+top of the accepted range, the routed block has about 78,700 cells (commit
+f2d6256), and that is the corrected planned size. No logic is added to reach
+85,000. The specification's size ceiling is 170,000 cells, twice the
+planned size, because synthesis settings alone can move a cell count by up
+to half.
 
 Clocks
 ------

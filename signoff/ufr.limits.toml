@@ -83,3 +83,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_core_load_pct"
 min = 88.0
+
+# outline at RTL freeze: 63% starting utilization, 1.2 tall to 1 wide
+# (die 211.68 x 252.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 53500

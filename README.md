@@ -40,7 +40,7 @@ figures from `signoff run signoff/ufr.toml`.
 | First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule; at most 19.1 from the lane pins in the bench (bound 20) | bench `sustained`, 0697e0b |
 | Utilization at the floorplan | 63% | 63.8% after placement; 62.9% at the floorplan | 02_first_placement, 6d75c98 |
 | Core aspect | 1.2 tall to 1 wide | 1.202 | 02_first_placement, 6d75c98 |
-| Routed cells (no taps or fill) | about 85,000 | 78,697 | 06_first_signoff, f2d6256 |
+| Routed cells (no taps or fill) | about 85,000 planned (an estimate), at most 170,000 | 78,697 | 06_first_signoff, f2d6256 |
 | SRAM macros | 24 | 24 | 06_first_signoff, f2d6256 |
 | Die and core | | die 211.68 x 252.72 um (53,496 um2), core 207.36 x 248.40 um (51,508 um2) | 06_first_signoff, f2d6256 |
 | Router violations | 0 | 0; sign-off routing, drc and lvs pass | 06_first_signoff, f2d6256 |
