@@ -56,7 +56,57 @@ proc workload_power {label file} {
 
 lassign [workload_power idle $idle_activity] idle_cells idle_macros
 
-# Split the idle power of the cells into clock gates, other clock cells, registers and logic
+# Mark each clock tree cell as above or below the first clock gate on its path
+set clock_side {}
+foreach port {clk_core_i clk_ctrl_i lane0_clk_i lane1_clk_i} {
+  set queue [list [list [[ord::get_db_block] findNet $port] above $port]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net side domain
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $clock_side $name]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {[$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK]} {
+          continue
+        }
+        dict set clock_side $name [list gate $domain]
+        set next below
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        dict set clock_side $name [list $side $domain]
+        set next $side
+      } else {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [list [$out getNet] $next $domain]
+        }
+      }
+    }
+  }
+}
+
+# Name a register's unit by its first two module instances, indices left out
+proc register_unit {name} {
+  set parts {}
+  foreach part [lrange [split [regsub -all {\[\d+\]} $name {}] .] 0 end-1] {
+    if {![regexp {^[ug]_} $part] || [llength $parts] == 2} {
+      break
+    }
+    lappend parts $part
+  }
+  return [expr {[llength $parts] > 0 ? [join $parts .] : "top"}]
+}
+
+# Split the idle power of the cells by kind and the clocked registers by unit
 set scene [sta::cmd_scene]
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -65,44 +115,89 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set registers {}
-set clocked 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name [$pin instance]]
   if {[dict exists $macros $name]} {
     continue
   }
-  dict set registers $name 1
-  if {[lindex [get_property $pin activity] 0] > 0} {
-    incr clocked
-  }
+  dict set registers $name [expr {[lindex [get_property $pin activity] 0] > 0}]
 }
+set clocked [llength [lsearch -all [dict values $registers] 1]]
 puts "idle at $corner: $clocked of [dict size $registers] registers clocked"
-set shares [dict create "clock gates" 0.0 "clock buffers" 0.0 registers 0.0 logic 0.0]
+set kinds {"clock gates" "clock buffers above gates" "clock buffers below gates" \
+  "registers clocked" "registers stopped" logic}
+foreach kind $kinds {
+  dict set count $kind 0
+  dict set dynamic $kind 0.0
+  dict set leakage $kind 0.0
+}
+set units {}
+set tree_power {}
 set highest {}
+set physical 0
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
   if {[dict exists $macros $name]} {
     continue
   }
-  set power [expr {1e3 * [lindex [sta::instance_power $inst $scene] 3]}]
-  if {[string match ICG* [get_property $inst ref_name]]} {
-    set kind "clock gates"
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [get_property $inst ref_name]]} {
+    incr physical
+    continue
+  }
+  lassign [sta::instance_power $inst $scene] internal switching leak total
+  if {[dict exists $clock_side $name]} {
+    set side [lindex [dict get $clock_side $name] 0]
+    set kind [dict get {gate "clock gates" above "clock buffers above gates" below "clock buffers below gates"} $side]
+    dict lappend tree_power [dict get $clock_side $name] [expr {1e3 * $total}]
   } elseif {[dict exists $registers $name]} {
-    set kind registers
-  } elseif {1 in [lmap pin [get_pins -of_objects $inst -filter "direction==output"] {sta::is_clock $pin}]} {
-    set kind "clock buffers"
+    set kind [expr {[dict get $registers $name] ? "registers clocked" : "registers stopped"}]
+    if {[dict get $registers $name]} {
+      set unit [register_unit $name]
+      if {![dict exists $units $unit]} {
+        dict set units $unit [list 0 0.0]
+      }
+      lassign [dict get $units $unit] number power
+      dict set units $unit [list [incr number] [expr {$power + 1e3 * $total}]]
+    }
   } else {
     set kind logic
   }
-  dict set shares $kind [expr {[dict get $shares $kind] + $power}]
-  lappend highest [list $power $name]
+  dict incr count $kind
+  dict set dynamic $kind [expr {[dict get $dynamic $kind] + 1e3 * ($internal + $switching)}]
+  dict set leakage $kind [expr {[dict get $leakage $kind] + 1e3 * $leak}]
+  lappend highest [list [expr {1e3 * $total}] $name]
 }
-dict for {kind power} $shares {
-  puts [format "idle at %s: %-13s %8.3f mW" $corner $kind $power]
+
+# Print the breakdown, leakage apart
+set all_leakage 0.0
+puts [format "idle at %s: %-27s %6s %10s %10s" $corner kind cells "dynamic mW" "leakage mW"]
+foreach kind $kinds {
+  puts [format "idle at %s: %-27s %6d %10.3f %10.3f" $corner $kind [dict get $count $kind] \
+    [dict get $dynamic $kind] [dict get $leakage $kind]]
+  set all_leakage [expr {$all_leakage + [dict get $leakage $kind]}]
+}
+set listed [expr {[tcl::mathop::+ {*}[dict values $dynamic]] + $all_leakage}]
+puts [format "idle at %s: %-27s %6d %10s %10.3f" $corner "fill, taps and decaps" $physical {} \
+  [expr {$idle_cells - $listed}]]
+puts [format "idle at %s: %-27s %6s %10s %10.3f" $corner "leakage, logical cells" {} {} $all_leakage]
+foreach kind {above gate below} {
+  foreach domain {clk_core_i clk_ctrl_i lane0_clk_i lane1_clk_i} {
+    set powers {}
+    if {[dict exists $tree_power [list $kind $domain]]} {
+      set powers [dict get $tree_power [list $kind $domain]]
+    }
+    puts [format "idle at %s: clock cells %-5s gates on %-11s %5d %8.3f mW" $corner $kind $domain \
+      [llength $powers] [tcl::mathop::+ 0.0 {*}$powers]]
+  }
+}
+foreach item [lsort -real -decreasing -index {1 1} [lmap {unit item} $units {list $unit $item}]] {
+  lassign $item unit figures
+  puts [format "idle at %s: clocked registers in %-16s %6d %8.3f mW" $corner $unit {*}$figures]
 }
 foreach item [lrange [lsort -real -decreasing -index 0 $highest] 0 4] {
   puts [format "idle at %s: highest %8.4f mW %s" $corner {*}$item]
 }
+puts [format "idle at %s: memories %.2f mW, apart from the cells" $corner $idle_macros]
 
 lassign [workload_power full $full_activity] full_cells full_macros
 
