@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it and read only the requirements and the plan. Each row gives a case that
 broke the plan as it then stood, its severity, the fix now in the design,
 and the test or run that covers it. Rows S1 to S3 come from a second
-reading of the plan.
+reading of the plan. Rows G1 to G7 come from the review of the root clock
+gates, which changed the architecture after the RTL freeze to meet the idle
+power limit.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,60 @@ reading of the plan.
      - Only a rollback of a frame that is not yet closed sets the discard
        bit; a start in S3 opens its frame and sees the restored pointer.
      - Bench run ``errors``; frame protocol model
+   * - G1
+     - The clear engine was not a wake term of the drain gate, so after a
+       reset with no traffic the gate closed a few entries into the clear,
+       left chip enables high, and held the first frame back by about 250
+       cycles.
+     - high
+     - The clear engine keeps the drain busy, and the drain's busy flag is a
+       wake term.
+     - Assertion ``drain_clocked``; every bench run waits for the clear and
+       the ``idle`` and ``first_frame`` runs check the first frame after it
+   * - G2
+     - A table request woke the drain in the cycle it was raised, one cycle
+       late, so a request shorter than a cycle would be lost and hang the
+       AXI4-Lite access.
+     - medium
+     - The register file's busy flag, set a cycle before the request, wakes
+       the drain; the request is a level held until acknowledged.
+     - Assertion ``drain_clocked``; bench run ``registers``
+   * - G3
+     - The reset forced the gates open through their enable flops, one edge
+       late, so a one-cycle core reset missed every gated register.
+     - medium
+     - The gates are forced open from the early core reset, two cycles
+       before the core's registers see the reset; lane resets act only on
+       free-clocked registers.
+     - Assertion ``open_in_reset``; bench run ``reset_core``
+   * - G4
+     - The insertion delay with a root gate in series was not derived, and
+       the plan gave two latencies; paths between groups share only the
+       trunk and carry more OCV.
+     - medium
+     - The plan derives insertion as trunk, root gate, group tree and leaf
+       gate, with one figure, and the tree builder balances the groups;
+       paths between groups are timed and repaired like any other.
+     - Clock report and sign-off slack on the routed layout
+   * - G5
+     - The enable path's slack left out the 5% OCV.
+     - low
+     - The plan gives the derated figure.
+     - Sign-off slack on the routed layout
+   * - G6
+     - The FIFO load as a wake term ran from the arbiter to the west band
+       and back to the root in one cycle.
+     - low
+     - The pipe wakes from the FIFO read side's own flags (a new word not
+       yet read out, or the output register full), which the pop does not
+       reach.
+     - Flow and sign-off slack
+   * - G7
+     - The decoder registers the MPCP time on every pipe edge, so a pipe
+       clock that started only with the first S0 word would stamp it with
+       a time from before the idle period.
+     - low
+     - The pipe wakes a cycle before the arbiter registers a word, so its
+       clock runs the cycle before the first S0 word.
+     - Assertion ``pipe_time_fresh``; arrival times checked against the
+       reference model in every run

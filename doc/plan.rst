@@ -368,15 +368,12 @@ Clock trees and power
 ---------------------
 
 The core tree is rooted at the north-centre pin, with an insertion delay of
-at most 380 ps and a skew of at most 60 ps. The SRAM clock pins join the
-register tree. The clock gates for the pipeline, each descriptor entry,
-each lane FIFO entry, the drain and the register file sit near the root,
-and their enables come straight from flip-flops, so that they close at
-1.41 GHz. The control tree is padded to the core tree's insertion delay,
-because the two clocks are edge-aligned at the pins. Each lane tree is a
-short balanced tree to its 72 capture flops, with at most 150 ps of
-insertion and 25 ps of spread, and the data inputs are delay-matched to it
-so that setup and hold both keep margin in the 250 ps window.
+at most 380 ps and a skew of at most 60 ps at the registers. The control
+tree is padded to the core tree's insertion delay, because the two clocks
+are edge-aligned at the pins. Each lane tree is a short balanced tree to its
+72 capture flops, with at most 150 ps of insertion and 25 ps of spread, and
+the data inputs are delay-matched to it so that setup and hold both keep
+margin in the 250 ps window.
 
 Signals use M1 to M7. The grid has M1 and M2 rails and straps on M5 to M7,
 with M5 straps over every SRAM to reach its M4 supply pins, and is fed at
@@ -385,11 +382,156 @@ the M7 supply pins at the chip grid's pitch. Static IR drop must stay within
 LVT, SLVT is allowed on at most 25% of cells, and RVT is allowed. Logic that
 stays clocked in idle takes no SLVT.
 
-The lane clocks run between bursts, so the idle power limit (15% of full
-load, with the lane clocks running and no blocks) depends on the clock
-gates: the lane FIFO entries, the pipeline registers and the descriptor
-entries load only when they take data. The ratio is measured at the typical
-corner, as sign-off's power is, and is also reported at the slow corner.
+Idle clock gating
+~~~~~~~~~~~~~~~~~
+
+The lane clocks and the core clock keep running between bursts, and idle
+standard-cell power (lane clocks running, no blocks) must stay within 15%
+of full load. It is measured at the typical corner with the activity of the
+testbench's idle and sustained runs, as sign-off measures power, and is
+also reported at the slow corner.
+
+The first layout (commit f2d6256) gated only at the leaves: each descriptor
+entry, each lane FIFO entry, the pipeline stage registers and the register
+file load through their own gates. Idle power was 10.87 mW against
+19.37 mW at full load, 56.1%, at TT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 20
+
+   * - Idle power at TT, f2d6256
+     - Cells
+     - mW
+   * - Clock buffers between the clock pins and the leaf gates
+     - 409
+     - 4.82
+   * - Registers still clocked (3,827 of 24,777)
+     - 3,827
+     - 5.80
+   * - Leaf clock gates
+     - 273
+     - 0.20
+   * - Logic, and the leakage of every cell
+     -
+     - 0.05
+
+The clocked registers were mostly the memory wrappers' address and
+write-data registers (frame banks 1.54 mW, counter banks 1.01 mW, LLID
+tables 0.57 mW), the queues' pointers and levels (0.76 mW), the buffer
+manager's pointers (0.47 mW) and the drain (0.38 mW). The 15% limit leaves
+about 2.9 mW for idle. The fix stops the whole core tree below a few gates
+at its root, so that in idle only the trunk up to them, the lane domains
+and a small set of registers run.
+
+Five root gates sit beside the core clock pin. Each drives the tree of one
+group of registers that can stop together, with the group's own leaf gates
+below it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Gate
+     - Group
+     - Wakes on
+   * - pipe
+     - Block decoder, aligner and buffer manager (S1 to S4)
+     - A word in a lane FIFO not yet read out or waiting in its output
+       register, the arbiter's turn, a lane reset, a valid word in S0 to
+       S2, a commit in S4, a drop event, or the drain gate open
+   * - queue
+     - The eight descriptor queues, ahead of their entry and head gates
+     - The pipe or drain wake
+   * - bank
+     - The eight frame banks: wrapper registers and macro clock pins
+     - The pipe or drain wake
+   * - drain
+     - Drain, LLID lookup, counter pipeline, output FIFO, clear engine, the
+       LLID tables and counter banks
+     - A queue not empty, a commit in S4, the drain busy (a selection, a
+       frame being read, a beat in S7 to S9, a lookup, a table access, the
+       clear engine, a beat in the output FIFO or stream register), a table
+       request, or the register file busy
+   * - regs
+     - Register file, apart from its control phase tracking
+     - An AXI4-Lite access accepted or pending, a register request, the
+       register file busy (a request, response, table access or event in
+       hand), a lane FIFO drop, or the pipe or drain gate open
+
+Each gate's enable is a flip-flop (``en_q``) at the root, loaded every
+cycle with the OR of its wake terms and held for four more cycles after
+they fall. The hold lets trailing work, such as the last event into the
+register file or the last bank access clearing its chip enable, finish
+before the clock stops. Every wake term is known at least one cycle before
+the group must take data:
+
+- The arbiter stays on the free clock, with its wide S0 fields behind its
+  own leaf gate. A lane FIFO's synchronized write pointer shows a new word
+  at least one cycle before the FIFO loads its output register at edge k.
+  That wakes the pipe gate, so the gated clock runs from edge k at the
+  latest, while the arbiter registers the word at k+1 and the decoder takes
+  it at k+2. The decoder registers the MPCP time on every pipe edge, so the
+  pipe clock must also run at k+1, which it does. The first block after an
+  idle period is therefore decoded at the same edge as with a free clock,
+  and the 13-cycle latency and the 88% load are unchanged.
+- A commit in S4 (``s4_commit_q``) wakes the drain and the queues in the
+  cycle before the enqueue, so the drain starts on the new head at the same
+  edge as before.
+- An AXI4-Lite access is accepted one control cycle (two core cycles)
+  before the request reaches the register file, and the engine's accept
+  state wakes the regs gate. The register file's own busy flag wakes the
+  drain a cycle before it raises a table request. The request is a level
+  held until the drain acknowledges it.
+- The clear engine runs for 256 drain cycles after a core reset and keeps
+  the drain busy, so it always finishes.
+- Every gate is forced open from the early core reset, which leads the
+  reset of the core's registers by two cycles, so the registers' synchronous
+  reset reaches every group even for a reset of one cycle. A lane reset
+  acts only on registers on the free clock (the lane FIFO's read side and
+  the arbiter's aborts), and the aborts it brings wake the pipe like words.
+
+Memory address and write-data registers load only on an access, through
+leaf gates in the memory wrappers. A memory's chip-enable and write-enable
+registers stay on the group clock, so that they fall in the cycle after
+the access.
+
+These stay on the free core clock in idle: the reset synchronizers and the
+core reset delay, the read side of each lane FIFO (pointers, write-pointer
+and drop-count synchronizers, drop counter; its output word is gated by
+its load), the arbiter's turn and abort state (its S0 fields behind their
+gate), the register file's control phase tracking, and the five enable
+flops with their hold counters, about 90 registers. In each lane domain
+the 72 capture flops, the FIFO write pointer, full flag and read pointer
+synchronizer stay clocked, and the assembled word loads only when the
+captured valid bit is set. The control domain is small and stays clocked.
+With the trunk to the root gates, these are estimated at about 1.3 mW at
+TT. The idle power check of the routed layout replaces this estimate.
+
+The root gates and their enable flops are placed beside the clock pin. The
+tree builder balances the free registers, the enable flops included,
+against the gated groups, so every register is clocked at about the same
+latency, while a root gate's clock arrives at about 80 ps at SS. The
+insertion to a gated register is the trunk, the root gate, the group's
+tree and any leaf gate, and the tree builder sizes the group trees so that
+it stays within 380 ps. The enable path therefore has the period less the
+difference between the flop's and the gate's clock, 709 - (340 - 80) =
+449 ps, less 21 ps of uncertainty, the flop's clock-to-output and the
+gate's setup. With 5% OCV on both clocks and the data path, about 320 ps
+remain at SS. At FF the root gate's clock is early and the flop's late, so
+hold has about 100 ps in hand. Wake terms come from registers at about the
+same latency as the enable flop, so those paths are ordinary one-cycle
+paths. Because the group trees part at the root, a path between two groups
+shares only the trunk, and carries the OCV of the rest of both trees; the
+layout's repair covers it like any other path.
+
+In shift mode ``scan_en_i`` drives every gate's test enable, so each group
+is clocked. In capture the gates follow their enables. Assertions in the
+RTL check, in every testbench run, that each group's enable is up when its
+input arrives (``pipe_clocked``, ``pipe_time_fresh``, ``queue_clocked``,
+``bank_clocked``, ``bank_enable_falls``, ``drain_clocked``,
+``regs_clocked``) and that every gate opens in a core reset
+(``open_in_reset``).
 
 Test
 ----
