@@ -17,6 +17,7 @@
     "rtl/ufr_regs.sv",
     "rtl/ufr_reset_delay.sv",
     "rtl/ufr_reset_sync.sv",
+    "rtl/ufr_root_gates.sv",
     "rtl/ufr_saturating_counter.sv",
     "rtl/ufr_sram_count.sv",
     "rtl/ufr_sram_frame.sv",

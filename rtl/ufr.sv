@@ -127,6 +127,66 @@ module ufr #(
     .rst_no      (lane1_core_rst_n)
   );
 
+  // Root clock gates
+  //
+  // Each group of the core stops below its own gate beside the clock root.
+  // A wake term rises at least one cycle before the group must take data,
+  // because the enable is a flop ahead of the gate.
+  localparam int GatePipe  = 0;
+  localparam int GateQueue = 1;
+  localparam int GateBank  = 2;
+  localparam int GateDrain = 3;
+  localparam int GateRegs  = 4;
+
+  logic [4:0] gate_wake;
+  logic [4:0] gate_en;
+  logic [4:0] gate_clk;
+  logic       pipe_clk;
+  logic       queue_clk;
+  logic       bank_clk;
+  logic       drain_clk;
+  logic       regs_clk;
+  logic       pipe_wake;
+  logic       drain_wake;
+  logic       drain_busy;
+
+  ufr_root_gates #(
+    .GROUPS (5)
+  ) u_root (
+    .clk_i        (clk_core_i),
+    .rst_early_ni (rst_core_early_n),
+    .rst_ni       (rst_core_n),
+    .wake_i       (gate_wake),
+    .en_o         (gate_en),
+    .gclk_o       (gate_clk),
+    .scan_en_i    (scan_en_i)
+  );
+
+  assign pipe_clk  = gate_clk[GatePipe];
+  assign queue_clk = gate_clk[GateQueue];
+  assign bank_clk  = gate_clk[GateBank];
+  assign drain_clk = gate_clk[GateDrain];
+  assign regs_clk  = gate_clk[GateRegs];
+
+  // Decide the wake terms
+  //
+  // The decoder registers the MPCP time on every pipe edge, so the pipe must
+  // run the cycle before a valid S0 word: a word on its way out of a lane
+  // FIFO and a lane reset, which brings aborts, wake it early enough. The
+  // buffer manager follows the drain's release pointers, so the pipe also
+  // runs while the drain does. Queues and banks serve both.
+  assign pipe_wake  = (|fifo_wake) | arb_wake | !lane0_core_rst_n | !lane1_core_rst_n
+                    | s0_valid | s1_valid | s2_valid | (|queue_enq) | dec_event_valid
+                    | buf_event_valid | gate_en[GateDrain];
+  assign drain_wake = (|queue_nonempty) | (|queue_enq) | drain_busy | tbl_req | regs_busy;
+
+  assign gate_wake[GatePipe]  = pipe_wake;
+  assign gate_wake[GateQueue] = pipe_wake | drain_wake;
+  assign gate_wake[GateBank]  = pipe_wake | drain_wake;
+  assign gate_wake[GateDrain] = drain_wake;
+  assign gate_wake[GateRegs]  = host_wake | host_req | regs_busy | (|fifo_wake)
+                              | gate_en[GatePipe] | gate_en[GateDrain];
+
   // Lane receivers and FIFOs
   logic        lane0_wr_valid;
   logic [70:0] lane0_wr_word;
@@ -137,13 +197,15 @@ module ufr #(
   logic [70:0] fifo0_word;
   logic [70:0] fifo1_word;
   logic [1:0]  fifo_overflow;
+  logic [1:0]  fifo_wake;
 
   ufr_lane_rx u_lane0_rx (
     .clk_i      (lane0_clk_i),
     .rst_ni     (lane0_rst_n),
     .data_i     (lane0_data_i),
     .wr_valid_o (lane0_wr_valid),
-    .wr_word_o  (lane0_wr_word)
+    .wr_word_o  (lane0_wr_word),
+    .scan_en_i  (scan_en_i)
   );
 
   ufr_lane_rx u_lane1_rx (
@@ -151,7 +213,8 @@ module ufr #(
     .rst_ni     (lane1_rst_n),
     .data_i     (lane1_data_i),
     .wr_valid_o (lane1_wr_valid),
-    .wr_word_o  (lane1_wr_word)
+    .wr_word_o  (lane1_wr_word),
+    .scan_en_i  (scan_en_i)
   );
 
   ufr_lane_fifo u_lane0_fifo (
@@ -165,6 +228,7 @@ module ufr #(
     .rd_empty_o    (fifo_empty[0]),
     .rd_word_o     (fifo0_word),
     .rd_overflow_o (fifo_overflow[0]),
+    .rd_wake_o     (fifo_wake[0]),
     .scan_en_i     (scan_en_i)
   );
 
@@ -179,6 +243,7 @@ module ufr #(
     .rd_empty_o    (fifo_empty[1]),
     .rd_word_o     (fifo1_word),
     .rd_overflow_o (fifo_overflow[1]),
+    .rd_wake_o     (fifo_wake[1]),
     .scan_en_i     (scan_en_i)
   );
 
@@ -191,6 +256,7 @@ module ufr #(
   logic        s0_cw_start;
   logic [1:0]  s0_header;
   logic [63:0] s0_payload;
+  logic        arb_wake;
 
   ufr_lane_arb u_lane_arb (
     .clk_i         (clk_core_i),
@@ -208,6 +274,7 @@ module ufr #(
     .s0_cw_start_o (s0_cw_start),
     .s0_header_o   (s0_header),
     .s0_payload_o  (s0_payload),
+    .wake_o        (arb_wake),
     .scan_en_i     (scan_en_i)
   );
 
@@ -233,7 +300,7 @@ module ufr #(
   logic [3:0]  dec_event_counter;
 
   ufr_block_dec u_block_dec (
-    .clk_i            (clk_core_i),
+    .clk_i            (pipe_clk),
     .rst_ni           (rst_core_n),
     .mpcp_time_i      (mpcp_time_i),
     .port_enable_i    (cfg_port_enable),
@@ -282,7 +349,7 @@ module ufr #(
   logic         s2_close;
 
   ufr_aligner u_aligner (
-    .clk_i          (clk_core_i),
+    .clk_i          (pipe_clk),
     .rst_ni         (rst_core_n),
     .max_length_i   (cfg_max_length),
     .s1_valid_i     (s1_valid),
@@ -340,7 +407,7 @@ module ufr #(
   logic [3:0]  buf_event_counter;
 
   ufr_buf_mgr u_buf_mgr (
-    .clk_i            (clk_core_i),
+    .clk_i            (pipe_clk),
     .rst_ni           (rst_core_n),
     .s2_valid_i       (s2_valid),
     .s2_port_i        (s2_port),
@@ -378,7 +445,7 @@ module ufr #(
     ufr_desc_queue #(
       .ENTRIES (DESC_ENTRIES)
     ) u_desc_queue (
-      .clk_i      (clk_core_i),
+      .clk_i      (queue_clk),
       .rst_ni     (rst_core_n),
       .enq_i      (queue_enq[port]),
       .enq_desc_i (queue_enq_desc),
@@ -394,13 +461,14 @@ module ufr #(
   // Frame banks
   for (genvar port = 0; port < 8; port++) begin : g_bank
     ufr_sram_frame u_bank (
-      .clk_i     (clk_core_i),
+      .clk_i     (bank_clk),
       .wr_en_i   (bank_wr_en[port]),
       .wr_addr_i (bank_wr_addr),
       .wr_data_i (bank_wr_data),
       .rd_en_i   (bank_rd_en[port]),
       .rd_addr_i (bank_rd_addr),
-      .rd_data_o (bank_rd_data[port])
+      .rd_data_o (bank_rd_data[port]),
+      .scan_en_i (scan_en_i)
     );
   end
 
@@ -419,7 +487,7 @@ module ufr #(
   logic [3:0]  drain_event_counter;
 
   ufr_drain u_drain (
-    .clk_i            (clk_core_i),
+    .clk_i            (drain_clk),
     .rst_ni           (rst_core_n),
     .default_queue_i  (cfg_default_queue),
     .queue_nonempty_i (queue_nonempty),
@@ -452,11 +520,14 @@ module ufr #(
     .pb_queue_o       (pb_queue_o),
     .pb_status_o      (pb_status_o),
     .pb_time_o        (pb_time_o),
+    .busy_o           (drain_busy),
     .scan_en_i        (scan_en_i)
   );
 
   // Control: AXI4-Lite engine and register file
   logic        host_req;
+  logic        host_wake;
+  logic        regs_busy;
   logic        host_write;
   logic [11:0] host_addr;
   logic [31:0] host_wdata;
@@ -490,6 +561,7 @@ module ufr #(
     .s_axil_rresp_o   (s_axil_rresp_o),
     .irq_o            (irq_o),
     .host_req_o       (host_req),
+    .host_wake_o      (host_wake),
     .host_write_o     (host_write),
     .host_addr_o      (host_addr),
     .host_wdata_o     (host_wdata),
@@ -502,7 +574,8 @@ module ufr #(
   );
 
   ufr_regs u_regs (
-    .clk_i               (clk_core_i),
+    .clk_i               (regs_clk),
+    .free_clk_i          (clk_core_i),
     .rst_ni              (rst_core_n),
     .host_req_i          (host_req),
     .host_write_i        (host_write),
@@ -512,6 +585,7 @@ module ufr #(
     .host_err_o          (host_err),
     .host_rdata_o        (host_rdata),
     .host_busy_o         (host_busy),
+    .busy_o              (regs_busy),
     .ctrl_phase_i        (ctrl_phase),
     .irq_o               (core_irq),
     .port_enable_o       (cfg_port_enable),
@@ -542,5 +616,32 @@ module ufr #(
 
   // Scan outputs stay low until the chains are stitched
   assign scan_out_o = '0;
+
+  // Check that each group's clock runs when its input arrives
+  //
+  // Sampled values are those before the edge, so each property asks that
+  // the group's enable was already up when the input came. A bank access
+  // also needs the next edge, at which the macro takes it and the chip
+  // enable falls.
+
+  pipe_clocked: assert property (@(posedge clk_core_i) disable iff (rst_core_n !== 1'b1)
+    s0_valid |-> gate_en[GatePipe]);
+  pipe_time_fresh: assert property (@(posedge clk_core_i) disable iff (rst_core_n !== 1'b1)
+    arb_wake |-> gate_en[GatePipe]);
+  pipe_follows_drain: assert property (@(posedge clk_core_i) disable iff (rst_core_n !== 1'b1)
+    gate_en[GateDrain] |=> gate_en[GatePipe]);
+  queue_clocked: assert property (@(posedge clk_core_i) disable iff (rst_core_n !== 1'b1)
+    (|queue_enq) || (|queue_deq) |-> gate_en[GateQueue]);
+  bank_clocked: assert property (@(posedge clk_core_i) disable iff (rst_core_n !== 1'b1)
+    (|bank_wr_en) || (|bank_rd_en) |-> gate_en[GateBank]);
+  bank_enable_falls: assert property (@(posedge clk_core_i) disable iff (rst_core_n !== 1'b1)
+    (|bank_wr_en) || (|bank_rd_en) |=> gate_en[GateBank]);
+  drain_clocked: assert property (@(posedge clk_core_i) disable iff (rst_core_n !== 1'b1)
+    (|queue_nonempty) || tbl_req |-> gate_en[GateDrain]);
+  regs_clocked: assert property (@(posedge clk_core_i) disable iff (rst_core_n !== 1'b1)
+    host_req || tbl_ack || dec_event_valid || buf_event_valid || drain_event_valid
+    || (|fifo_overflow) |-> gate_en[GateRegs]);
+  open_in_reset: assert property (@(posedge clk_core_i)
+    $fell(rst_core_n) |=> (&gate_en));
 
 endmodule

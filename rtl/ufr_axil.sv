@@ -27,6 +27,7 @@ module ufr_axil (
 
   // requests to the register file
   output logic        host_req_o,
+  output logic        host_wake_o,
   output logic        host_write_o,
   output logic [11:0] host_addr_o,
   output logic [31:0] host_wdata_o,
@@ -196,6 +197,10 @@ module ufr_axil (
   end
 
   assign host_req_o       = host_req_q;
+
+  // Wake the register file from the accept state, a control cycle before the
+  // request reaches it
+  assign host_wake_o = (state_q inside {StateWriteAccept, StateReadAccept, StatePending}) | host_req_q;
   assign s_axil_awready_o = write_ready_q;
   assign s_axil_wready_o  = write_ready_q;
   assign s_axil_arready_o = read_ready_q;

@@ -37,6 +37,7 @@ module ufr_drain (
   output logic [7:0]        pb_queue_o,
   output logic [3:0]        pb_status_o,
   output logic [31:0]       pb_time_o,
+  output logic              busy_o,
   input  logic              scan_en_i
 );
 
@@ -433,7 +434,8 @@ module ufr_drain (
       .clear_i   (clear_busy),
       .addr_i    (llid_addr),
       .wdata_i   (llid_wdata),
-      .rd_data_o (llid_rd_data[port])
+      .rd_data_o (llid_rd_data[port]),
+      .scan_en_i (scan_en_i)
     );
   end
 
@@ -475,7 +477,8 @@ module ufr_drain (
       .clear_i   (count_clear[port]),
       .addr_i    (addr),
       .wdata_i   (count_sum),
-      .rd_data_o (count_rd_data[port])
+      .rd_data_o (count_rd_data[port]),
+      .scan_en_i (scan_en_i)
     );
   end
 
@@ -613,6 +616,14 @@ module ufr_drain (
     .pb_time_o     (pb_time_o),
     .scan_en_i     (scan_en_i)
   );
+
+  // Hold the root gate open while any frame, beat, lookup, table access or
+  // clear is under way, or the stream still holds a beat
+  assign busy_o = table_req_q | sel_valid_q | start_ok_q | (|deq_q) | cur_active_q
+                | p7_valid_q | p8_valid_q | p9_valid_q
+                | table_busy_q | table_clear_q | table_ack_q | table_done_q
+                | look7_valid_q | look8_valid_q | event_valid_o | clear_busy
+                | (stream_used != 3'd0);
 
   // Read a bank only when the buffer manager does not claim it
   assert property (@(posedge clk_i) disable iff (rst_ni !== 1'b1) (bank_rd_en_o & bank_claim_i) == 8'd0);

@@ -16,6 +16,7 @@ module ufr_lane_arb (
   output logic        s0_cw_start_o,
   output logic [1:0]  s0_header_o,
   output logic [63:0] s0_payload_o,
+  output logic        wake_o,
   input  logic        scan_en_i
 );
 
@@ -50,6 +51,9 @@ module ufr_lane_arb (
   end
 
   assign fifo_pop_o = pop;
+
+  // A turn in this cycle means a valid S0 in the next
+  assign wake_o = |lane_ready;
 
   // Latch an abort request at each assertion of a lane reset, so that a
   // reset shorter than its four aborts is not lost.

@@ -11,6 +11,7 @@ module ufr_lane_fifo (
   output logic        rd_empty_o,
   output logic [70:0] rd_word_o,
   output logic        rd_overflow_o,
+  output logic        rd_wake_o,
   input  logic        scan_en_i
 );
 
@@ -144,11 +145,18 @@ module ufr_lane_fifo (
     end
   end
 
+  logic rd_word_clk;
+
   // Copy the entry out
-  always_ff @(posedge rd_clk_i) begin
-    if (rd_load) begin
-      rd_word_q <= entry_word[rd_ptr_q[2:0]];
-    end
+  ufr_clock_gate u_rd_word_gate (
+    .clk_i     (rd_clk_i),
+    .en_i      (rd_load),
+    .test_en_i (scan_en_i),
+    .gclk_o    (rd_word_clk)
+  );
+
+  always_ff @(posedge rd_word_clk) begin
+    rd_word_q <= entry_word[rd_ptr_q[2:0]];
   end
 
   assign rd_empty_o = ~rd_valid_q;
@@ -188,5 +196,9 @@ module ufr_lane_fifo (
   end
 
   assign rd_overflow_o = overflow_q;
+
+  // Wake the core's gated groups for a word on its way out or a drop on its
+  // way to the register file
+  assign rd_wake_o = rd_avail | rd_valid_q | overflow_q | (drop_count_sync != drop_seen_q);
 
 endmodule

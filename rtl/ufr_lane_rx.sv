@@ -5,7 +5,8 @@ module ufr_lane_rx (
   input  logic        rst_ni,
   input  logic [35:0] data_i,
   output logic        wr_valid_o,
-  output logic [70:0] wr_word_o
+  output logic [70:0] wr_word_o,
+  input  logic        scan_en_i
 );
 
   logic [35:0] rise_q;
@@ -34,7 +35,18 @@ module ufr_lane_rx (
     end
   end
 
-  always_ff @(posedge clk_i) begin
+  logic word_clk;
+
+  // Load the word only behind a captured valid bit, since the capture flops
+  // run on every lane cycle between bursts
+  ufr_clock_gate u_word_gate (
+    .clk_i     (clk_i),
+    .en_i      (rise_q[35]),
+    .test_en_i (scan_en_i),
+    .gclk_o    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_q <= {rise_q[34:0], fall_q};
   end
 

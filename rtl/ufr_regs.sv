@@ -2,6 +2,7 @@
 
 module ufr_regs (
   input  logic             clk_i,
+  input  logic             free_clk_i,
   input  logic             rst_ni,
 
   // requests from the AXI4-Lite engine
@@ -16,6 +17,7 @@ module ufr_regs (
   output logic             host_err_o,
   output logic [31:0]      host_rdata_o,
   output logic             host_busy_o,
+  output logic             busy_o,
   input  logic             ctrl_phase_i,
   output logic             irq_o,
 
@@ -87,7 +89,9 @@ module ufr_regs (
   logic phase_first_q;
   logic take;
 
-  always_ff @(posedge clk_i) begin
+  // Track the phase on the free clock, so that it is right in the first
+  // cycle after the root gate opens
+  always_ff @(posedge free_clk_i) begin
     phase_q       <= ctrl_phase_i;
     phase_first_q <= ctrl_phase_i == phase_q;
   end
@@ -525,6 +529,11 @@ module ufr_regs (
   assign host_err_o   = err_q;
   assign host_rdata_o = rdata_q;
   assign host_busy_o  = busy_q;
+
+  // Keep the root gate open while a request, table access or event is in hand
+  assign busy_o = busy_q | rsp_q | exec_q | tbl_req_q | tbl_wait_q
+                | config_gate_q | lane_gate_q | (|count_gate_q)
+                | dec_valid_q | buf_valid_q | drain_valid_q | (|overflow_q) | clear_busy_q;
 
   // Check one request at a time
   assert property (@(posedge clk_i) disable iff (rst_ni !== 1'b1) !(take) || (!busy_q));

@@ -8,7 +8,8 @@ module ufr_sram_count (
   input  logic        clear_i,
   input  logic [7:0]  addr_i,
   input  logic [63:0] wdata_i,
-  output logic [63:0] rd_data_o
+  output logic [63:0] rd_data_o,
+  input  logic        scan_en_i
 );
 
   logic        ce_q;
@@ -25,21 +26,35 @@ module ufr_sram_count (
     end
   end
 
-  always_ff @(posedge clk_i) begin
-    if (req_i) begin
-      we_q   <= we_i;
-      addr_q <= addr_i;
-    end
+  logic addr_clk;
+  logic data_clk;
+
+  // Load the address on an access and the data on a write
+  ufr_clock_gate u_addr_gate (
+    .clk_i     (clk_i),
+    .en_i      (req_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (addr_clk)
+  );
+
+  ufr_clock_gate u_data_gate (
+    .clk_i     (clk_i),
+    .en_i      (we_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (data_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    we_q   <= we_i;
+    addr_q <= addr_i;
   end
 
   // Take the write data, or zero for a clear
   //
   // A write always comes with a request, so the data register follows the
   // write enable alone and stays off the path of the request decision.
-  always_ff @(posedge clk_i) begin
-    if (we_i) begin
-      wdata_q <= clear_i ? '0 : wdata_i;
-    end
+  always_ff @(posedge data_clk) begin
+    wdata_q <= clear_i ? '0 : wdata_i;
   end
 
   fakeram_256x64 u_macro (

@@ -7,7 +7,8 @@ module ufr_sram_frame (
   input  logic [127:0] wr_data_i,
   input  logic         rd_en_i,
   input  logic [7:0]   rd_addr_i,
-  output logic [127:0] rd_data_o
+  output logic [127:0] rd_data_o,
+  input  logic         scan_en_i
 );
 
   logic         ce_q;
@@ -23,14 +24,32 @@ module ufr_sram_frame (
   always_ff @(posedge clk_i) begin
     ce_q <= wr_en_i | rd_en_i;
     we_q <= wr_en_i;
-    if (wr_en_i) begin
-      addr_q <= wr_addr_i;
-    end else if (rd_en_i) begin
-      addr_q <= rd_addr_i;
-    end
-    if (wr_en_i) begin
-      wdata_q <= wr_data_i;
-    end
+  end
+
+  logic addr_clk;
+  logic data_clk;
+
+  // Load the address on an access and the data on a write
+  ufr_clock_gate u_addr_gate (
+    .clk_i     (clk_i),
+    .en_i      (wr_en_i | rd_en_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (addr_clk)
+  );
+
+  ufr_clock_gate u_data_gate (
+    .clk_i     (clk_i),
+    .en_i      (wr_en_i),
+    .test_en_i (scan_en_i),
+    .gclk_o    (data_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    addr_q <= wr_en_i ? wr_addr_i : rd_addr_i;
+  end
+
+  always_ff @(posedge data_clk) begin
+    wdata_q <= wr_data_i;
   end
 
   fakeram_256x128 u_macro (
