@@ -128,13 +128,14 @@ $(SYN_DIR)/equiv_layout.pass: $(LAYOUT_NETLIST) $(SYN_DIR)/run/ufr.v
 # with a pinned thread count, and it reruns when the content of a script,
 # the files it sources, the constraints or the earlier result changes.
 LAYOUT_STAGES := floorplan:1_floorplan pdn:2_pdn scan_swap:3_scan place:4_place \
-  cts:5_cts route:6_route finish:final
+  cts:5_cts route:6_route eco:6_eco finish:final
 LAYOUT_COMMON := flow/common.tcl constraints/ufr_flow.sdc constraints/ufr_func.sdc
 
 # Files that a stage sources beside its own script
 LAYOUT_EXTRA_place  := flow/scan_stitch.tcl
 LAYOUT_EXTRA_cts    := flow/corners.tcl
 LAYOUT_EXTRA_route  := flow/corners.tcl
+LAYOUT_EXTRA_eco    := flow/corners.tcl
 LAYOUT_EXTRA_finish := flow/corners.tcl
 
 define layout_stage
@@ -214,6 +215,20 @@ sim-%: $(SIM_FILES)
 	@echo "sim: test $*, seed $(SEED)"
 	poppy sim --timescale 1ns/1ps --top ufr_tb --seed $(SEED) $(SIM_FILES) +test=$* \
 	  2>&1 | tee $(SIM_DIR)/$*.log | tail -5
+
+# Show the root gate assertions failing on a copy of the top whose pipe
+# gate wakes only when a word is already in S0
+GATING_BAD_DIR := $(BUILD)/cases/gating_bad
+
+sim-gating-bad: $(SIM_FILES) tests/cases/gating_bad/make_bad.sh
+	@mkdir -p $(GATING_BAD_DIR)
+	@echo "sim: first_frame on a top whose pipe gate wakes late, expecting assertion failures"
+	sh tests/cases/gating_bad/make_bad.sh rtl/ufr.sv $(GATING_BAD_DIR)/ufr.sv
+	! poppy sim --timescale 1ns/1ps --top ufr_tb --seed $(SEED) \
+	  $(filter-out rtl/ufr.sv,$(SIM_FILES)) $(GATING_BAD_DIR)/ufr.sv +test=first_frame \
+	  > $(GATING_BAD_DIR)/sim.log 2>&1
+	grep -A1 'concurrent assertion failed' $(GATING_BAD_DIR)/sim.log | grep -m1 'dut.pipe_clocked'
+	@echo "root gate assertions failed on the bad case as expected"
 
 # Further rules: scan shift simulation and the project's own measurements
 -include tools/scan.mk
