@@ -38,11 +38,13 @@ set_wire_rc -clock -layer M5
 # Take the memories off the core clock while the tree is built
 # They are hung on the register tree afterwards, so that no branch of their
 # own can clock them apart from the registers that feed them.
+# Each memory remembers the root gate of its group, which drives its clock
+# net directly before the tree is built.
 set memory_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend memory_pins $pin
+    lappend memory_pins [list $pin [[[$pin getNet] getFirstOutput] getInst]]
     $pin disconnect
   }
 }
@@ -55,26 +57,40 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hang each memory on a buffer of its own beside the nearest ungated leaf
-# The new buffer shares the leaf's input net, so the memory is clocked with
-# the registers that the leaf drives, and a single buffer input is all that
-# the branch above takes on.
+# Hang each memory on a buffer of its own beside the nearest leaf of its group
+# A leaf of the group drives registers and has only buffers between it and
+# the group's root gate. The new buffer shares the leaf's input net, so the
+# memory is clocked with the registers that the leaf drives, and a single
+# buffer input is all that the branch above takes on.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_*clk_core_i [$inst getName]]} {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves $inst
-        break
-      }
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set drives_registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_registers 1
+      break
     }
+  }
+  if {!$drives_registers} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL"} {
+    dict lappend leaves [[$driver getInst] getName] $inst
   }
 }
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-foreach pin $memory_pins {
+foreach item $memory_pins {
+  lassign $item pin gate
   set pin_box [$pin getBBox]
   set best {}
-  foreach leaf $leaves {
+  foreach leaf [dict get $leaves [$gate getName]] {
     set box [$leaf getBBox]
     set distance [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]
     if {$best eq {} || $distance < [lindex $best 0]} {
@@ -92,7 +108,8 @@ foreach pin $memory_pins {
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  puts [format "memory %s beside %s, %.1f um away" [[$pin getInst] getName] [$leaf getName] [expr {$distance / 1e3}]]
+  puts [format "memory %s beside %s of %s, %.1f um away" [[$pin getInst] getName] [$leaf getName] \
+    [$gate getName] [expr {$distance / 1e3}]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
-open_corners 6_route
+open_corners 6_eco
 set block [ord::get_db_block]
 
 # Fill every gap in the rows, with fillers of each threshold voltage

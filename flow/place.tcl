@@ -93,6 +93,25 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Move the root clock gates and their enable flops beside the core clock pin
+# In idle only the trunk from the pin to these gates toggles, so they stand
+# in a row just inside the north edge, centred on the pin, and the legalizer
+# below takes the nearest free sites.
+set clock_box [[$block findBTerm clk_core_i] getBBox]
+set root_y [expr {[[$block getCoreArea] yMax] - [dbu 2.0]}]
+set root_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_root\.g_gate\[\d+\]\.(u_gate\.u_icg|en_q)} [string map {\\ {}} [$inst getName]]]} {
+    lappend root_cells $inst
+  }
+}
+set root_x [expr {[$clock_box xCenter] - [llength $root_cells] * [dbu 0.6]}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_cells] {
+  $inst setLocation $root_x $root_y
+  set root_x [expr {$root_x + [[$inst getMaster] getWidth] + [dbu 0.216]}]
+}
+puts "root gates and enable flops moved beside clk_core_i: [llength $root_cells]"
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
