@@ -90,11 +90,12 @@ modes = ["func"]
 from = ["rst_core_ni", "rst_ctrl_ni", "rst_lane0_ni", "rst_lane1_ni"]
 reason = "asynchronous reset pins, asserted and released through two-flop synchronizers in each domain"
 
-# The last flop of each lane chain drives its scan output, which functional
-# mode times against the core clock with a budget alone
+# The last flop of each lane chain, a lane register or the lane's reset
+# synchronizer as the stitching orders them, drives its scan output, which
+# functional mode times against the core clock with a budget alone
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_lane0_*", "u_lane1_*"]
+from = ["u_*lane0*", "u_*lane1*"]
 to = ["scan_out_o"]
 reason = "scan outputs carry nothing in functional mode; in shift mode one scan clock drives every chain"
