@@ -28,8 +28,47 @@ foreach port [all_inputs -no_clocks] {
     incr port_buffers
   }
 }
+
+# Give an output port a buffer of its own where its net also drives another port
+# Otherwise the timing model written for the level above times the second
+# port through the first port's load (s_axil_wready_o, buffered from
+# s_axil_awready_o's net, read 370 ps late at SS).
+set output_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set feeds_port [expr {[llength [$net getBTerms]] > 1}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]] > 0} {
+        set feeds_port 1
+      }
+    }
+  }
+  if {!$feeds_port} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block $output_buffer $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  incr output_buffers
+}
 detailed_placement
 puts "input ports given a buffer: $port_buffers"
+puts "output ports given a buffer of their own: $output_buffers"
 
 # Price clock wires as M5, where the trunks run, rather than the platform's
 # average layer
