@@ -92,7 +92,7 @@
       "+test=registers",
       "+test=backpressure",
       "+test=mix",
-      "+test=first_frame",
+      "+test=gaps",
       "+test=counters"
     ]
   },

@@ -26,7 +26,7 @@ power limit.
      - The project's own models of the three macros (write replaces, read
        data valid only after a read). ``ce_in`` is low while an address can
        be unknown.
-     - Bench runs ``first_frame`` (ring wrap of every bank, invalid LLID
+     - Bench runs ``gaps`` (ring wrap of every bank, invalid LLID
        entry, read-and-clear then read) on RTL and netlists
    * - R2
      - ``pb_ready_i`` is registered at the pins, so three reads are in flight
@@ -157,7 +157,7 @@ power limit.
      - The clear engine keeps the drain busy, and the drain's busy flag is a
        wake term.
      - Assertion ``drain_clocked``; every bench run waits for the clear and
-       the ``idle`` and ``first_frame`` runs check the first frame after it
+       the ``idle`` and ``gaps`` runs check the first frame after it
    * - G2
      - A table request woke the drain in the cycle it was raised, one cycle
        late, so a request shorter than a cycle would be lost and hang the

@@ -60,10 +60,11 @@ package ufr_ref_pkg;
   localparam int IRQ_CLEAR     = 4;
 
   // Frame kinds
-  localparam int KIND_UNICAST = 0;
-  localparam int KIND_GROUP   = 1;
-  localparam int KIND_CONTROL = 2;
-  localparam int KIND_VLAN    = 3;
+  localparam int KIND_UNICAST    = 0;
+  localparam int KIND_GROUP      = 1;
+  localparam int KIND_CONTROL    = 2;
+  localparam int KIND_VLAN       = 3;
+  localparam int KIND_GROUP_VLAN = 4;
 
   // Block headers and types
   localparam logic [1:0] HDR_DATA    = 2'b01;
@@ -174,7 +175,7 @@ package ufr_ref_pkg;
     octets = {};
 
     // Fill the destination
-    if (kind == KIND_GROUP) begin
+    if (kind == KIND_GROUP || kind == KIND_GROUP_VLAN) begin
       octets = {8'h01, 8'h80, 8'hC2, 8'h00, 8'h00, 8'h01};
     end else begin
       octets = {8'h00, 8'h1B, 8'h21, 8'h3C, 8'h4D, 8'(port)};
@@ -194,7 +195,7 @@ package ufr_ref_pkg;
         octets.push_back(8'h88);
         octets.push_back(8'h08);
       end
-      KIND_VLAN: begin
+      KIND_VLAN, KIND_GROUP_VLAN: begin
         octets.push_back(8'h81);
         octets.push_back(8'h00);
         octets.push_back(8'h20);
@@ -316,6 +317,7 @@ package ufr_ref_pkg;
     int          frames_unknown_dropped;
     int          latency_frames;
     real         latency_worst;
+    real         latency_last;
     int          commit_cycles;
     int          latency_limit;
     realtime     latency_after;
@@ -367,7 +369,8 @@ package ufr_ref_pkg;
       end
       if (frame_status(build_frame(64, 0, 3, KIND_GROUP, 0), 1) != 4'b1001 ||
           frame_status(build_frame(64, 0, 4, KIND_CONTROL, 0), 0) != 4'b0010 ||
-          frame_status(build_frame(64, 0, 5, KIND_VLAN, 0), 0) != 4'b0100) begin
+          frame_status(build_frame(64, 0, 5, KIND_VLAN, 0), 0) != 4'b0100 ||
+          frame_status(build_frame(64, 0, 6, KIND_GROUP_VLAN, 0), 1) != 4'b1101) begin
         error("model: frame status bits are wrong");
       end
     endfunction
@@ -1013,6 +1016,7 @@ package ufr_ref_pkg;
       end
       cycles = (frame.first_valid - core_period / 2 - frame.term_time) / core_period;
       latency_frames++;
+      latency_last = cycles;
       if (cycles > latency_worst) latency_worst = cycles;
       if (cycles > latency_limit + 0.01) begin
         error($sformatf("latency: port %0d frame %0d first beat %.1f cycles after its terminate word", frame.port,

@@ -144,9 +144,11 @@ module ufr_tb;
   longint      core_cycles = 0;
   logic [31:0] mpcp_base = '0;
   bit          mpcp_per_cycle = 1;
+  bit          mpcp_hold = 0;
   int          time_window = 24;
 
   function automatic logic [31:0] mpcp_value(longint cycle);
+    if (mpcp_hold) return mpcp_base;
     if (mpcp_per_cycle) return mpcp_base + 32'(cycle);
     return mpcp_base + 32'($rtoi(real'(cycle) * core_period / 16.0));
   endfunction
@@ -1962,12 +1964,69 @@ module ufr_tb;
     if (covered != wanted) model.error("backpressure: some stall position was never exercised");
   endtask
 
+  // Fill every descriptor queue
+  // Each round holds the stream and sends 23 frames to every port: a long first frame, on which the drain stalls,
+  // then 8-word frames. Even and odd rounds carry complementary LLIDs, MPCP times, status bits and lengths (127 and
+  // 128 octets), and the first frame's length shifts the later frames' bank words. Over six rounds every queue
+  // entry, taken in turn from reset, holds both values of each of these bits and of the start word while the other
+  // ports enqueue. Length bits 8 to 11 stay low, because a bank cannot hold a queue of such long frames.
+  localparam logic [31:0] FILL_TIME = 32'h5AC3_3CA5;
+
+  function automatic logic [15:0] fill_llid(int port, bit odd);
+    logic [15:0] llid;
+    llid = 16'h5AC3 ^ {8'(port), 8'(port)};
+    return odd ? ~llid : llid;
+  endfunction
+
+  task automatic fill_queues();
+    int          first_words[6] = '{45, 27, 27, 27, 18, 19};
+    logic [31:0] level;
+    int          low;
+    int          high;
+    lane_half = '{0.725, 0.725};
+    mpcp_hold = 1;
+    schedule_on[0] = 1;
+    schedule_on[1] = 1;
+    for (int round = 0; round < 6; round++) begin
+      bit odd;
+      odd = round % 2;
+      mpcp_base = odd ? ~FILL_TIME : FILL_TIME;
+      stall_begin();
+      for (int port = 0; port < PORTS; port++) begin
+        void'(sources[port].add_frame(16 * first_words[round], fill_llid(port, odd), KIND_UNICAST, 0, 0));
+        for (int frame = 1; frame < 23; frame++) begin
+          void'(sources[port].add_frame(odd ? 128 : 127, fill_llid(port, odd), odd ? KIND_CONTROL : KIND_GROUP_VLAN,
+                                        0, !odd));
+        end
+      end
+      while (!lanes_empty()) @(posedge clk_core);
+      repeat (2 * PIPE_CYCLES) @(posedge clk_core);
+
+      // Compare the held queues with the model
+      for (int port = 0; port < PORTS; port++) begin
+        reg_read(port_register(port, REG_QUEUE_LEVEL), level);
+        model.queue_bounds(port, $realtime, low, high);
+        if (level < low || level > high) begin
+          model.error($sformatf("mix: fill %0d, port %0d QUEUE_LEVEL %0d, expected %0d to %0d", round + 1, port, level,
+                                low, high));
+        end
+      end
+      stall_end();
+      wait_quiet();
+      model.settle();
+      $display("mix: queue fill %0d of 6 read out in order at %0.0f ns", round + 1, $realtime);
+    end
+    mpcp_hold = 0;
+    lane_half = '{0.8, 0.8};
+  endtask
+
   // Queue minimum frames behind maximum ones
   task automatic test_mix();
     logic [31:0] value;
     int          peak;
     start_up();
     configure(8'hFF);
+    fill_queues();
     for (int port = 1; port < PORTS; port++) begin
       sources[port].fixed_length = DEFAULT_MAX_LENGTH;
       sources[port].idle_max = 1;
@@ -1991,17 +2050,14 @@ module ufr_tb;
   endtask
 
   // Check first frames and ring wraps
-  task automatic test_first_frame();
+  task automatic first_frames();
     int index;
-    mpcp_base = 32'hFFFF_F000;
-    start_up();
-    configure(8'hFF);
     schedule_on[0] = 1;
     schedule_on[1] = 1;
     for (int port = 0; port < PORTS; port++) void'(sources[port].add_frame(64, llid_of(port, 0), KIND_UNICAST, 0, 1));
     wait_quiet();
     model.settle();
-    $display("first_frame: first frame of every port after reset checked at %0.0f ns", $realtime);
+    $display("gaps: first frame of every port after reset checked at %0.0f ns", $realtime);
 
     // Wrap every bank
     for (int port = 0; port < PORTS; port++) begin
@@ -2015,9 +2071,9 @@ module ufr_tb;
     model.settle();
     for (int port = 0; port < PORTS; port++) begin
       sources[port].refill = 0;
-      reg_expect(port_register(port, REG_FREE_WORDS), 32'd256, "first_frame: FREE_WORDS after the ring wrap");
+      reg_expect(port_register(port, REG_FREE_WORDS), 32'd256, "gaps: FREE_WORDS after the ring wrap");
     end
-    $display("first_frame: ring wrap of every bank checked at %0.0f ns", $realtime);
+    $display("gaps: ring wrap of every bank checked at %0.0f ns", $realtime);
 
     // Look up an invalid entry
     index = llid_of(4, 0)[7:0];
@@ -2027,15 +2083,166 @@ module ufr_tb;
     table_write(4, index, entry_of(4, 0));
     void'(sources[4].add_frame(64, llid_of(4, 0), KIND_UNICAST, 0, 1));
     wait_quiet();
-    $display("first_frame: invalid entry looked up at %0.0f ns", $realtime);
+    $display("gaps: invalid entry looked up at %0.0f ns", $realtime);
 
     // Read-and-clear, then read again
     index = llid_of(6, 1)[7:0];
     for (int frame = 0; frame < 5; frame++) void'(sources[6].add_frame(64 + 8 * frame, llid_of(6, 1), KIND_UNICAST, 0, 0));
     sources[6].end_burst();
     wait_quiet();
-    check_entry(6, index, 1, "first_frame: read-and-clear");
-    check_entry(6, index, 0, "first_frame: read after the read-and-clear");
+    check_entry(6, index, 1, "gaps: read-and-clear");
+    check_entry(6, index, 0, "gaps: read after the read-and-clear");
+  endtask
+
+  // Access registers while the lanes run
+  // Every value read is known under traffic: no frame is dropped and every LLID hits, the table entries written
+  // are ones that no frame looks up, and MAX_LENGTH moves between limits above every frame.
+  bit access_loop_on = 0;
+  bit access_loop_done = 1;
+
+  task automatic access_loop();
+    logic [31:0] value;
+    int          step;
+    access_loop_done = 0;
+    step = 0;
+    while (access_loop_on) begin
+      int round;
+      round = step / 8;
+      case (step % 8)
+        0: reg_expect(REG_ID, ID_VALUE, "gaps: ID");
+        1: begin
+          set_max_length((round % 2 == 0) ? 3000 : DEFAULT_MAX_LENGTH);
+          reg_expect(REG_MAX_LENGTH, model.max_length, "gaps: MAX_LENGTH");
+        end
+        2: reg_expect(REG_STATUS, 32'h0, "gaps: STATUS");
+        3: begin
+          table_write(7, 8'hF0 + round % 16, {1'b1, 15'h0, 8'(8'h70 + round), 8'(round)});
+          reg_expect(REG_LLID_ENTRY, {1'b1, 15'h0, 8'(8'h70 + round), 8'(round)}, "gaps: LLID_ENTRY");
+        end
+        4: reg_expect(REG_LANE_OVERFLOW, 32'h0, "gaps: LANE_OVERFLOW");
+        5: read_port_counters(round % PORTS, "gaps: drop counters");
+        6: begin
+          reg_read(port_register(round % PORTS, REG_QUEUE_LEVEL), value);
+          if (value > DESC_ENTRIES) model.error($sformatf("gaps: QUEUE_LEVEL %0d", value));
+          reg_read(port_register(round % PORTS, REG_FREE_WORDS), value);
+          if (value > BANK_WORDS) model.error($sformatf("gaps: FREE_WORDS %0d", value));
+        end
+        default: begin
+          reg_write(REG_IRQ_ENABLE, 32'(round % 32));
+          reg_expect(REG_IRQ_ENABLE, 32'(round % 32), "gaps: IRQ_ENABLE");
+          check_entry(7, 8'hF0 + round % 16, 0, "gaps: unused counter entry");
+        end
+      endcase
+      step++;
+      repeat ($urandom_range(2)) @(negedge clk_ctrl);
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    $display("gaps: %0d register accesses during the bursts", step);
+    access_loop_done = 1;
+  endtask
+
+  // Queue burst words of a lane, adding frames to its ports as they run dry
+  lane_word_t schedule[2][$];
+
+  function automatic void burst_words(int lane, int count);
+    int port;
+    int run;
+    port = 4 * lane;
+    run = 0;
+    repeat (count) begin
+      lane_word_t word;
+      if (run == 0) begin
+        port = 4 * lane + $urandom_range(3);
+        run = $urandom_range(6, 1);
+      end
+      if (sources[port].blocks.size() == 0) begin
+        void'(sources[port].add_frame($urandom_range(300, 64), llid_of(port, $urandom_range(3)),
+                                      sources[port].pick_kind(), 0, 0));
+      end
+      void'(sources[port].take(word));
+      schedule[lane].push_back(word);
+      run--;
+    end
+  endfunction
+
+  // Send bursts on both lanes with idle gaps between them
+  // Both lanes run at 1.45 ns, so that together they fill nearly every core cycle. A gap of g cycles leaves out
+  // ceil(g / 2) words of lane 0 and floor(g / 2) words of lane 1 from the same lane cycles, so that the lane FIFOs
+  // are both empty for about g cycles. The crossings can move each gap's ends by a cycle.
+  task automatic test_gaps();
+    int gap_lengths[7] = '{1, 2, 3, 5, 8, 17, 120};
+    mpcp_base = 32'hFFFF_F000;
+    start_up();
+    configure(8'hFF);
+    first_frames();
+
+    // Read every counter, so that the reads under traffic expect zero
+    for (int port = 0; port < PORTS; port++) read_port_counters(port, "gaps: before the bursts");
+
+    // Build the schedule with equal word counts on both lanes before each gap
+    for (int round = 0; round < 6; round++) begin
+      foreach (gap_lengths[position]) begin
+        int gap;
+        int burst;
+        gap = gap_lengths[position];
+        burst = 6 + 13 * ((position + round) % 5);
+        burst_words(0, burst);
+        burst_words(1, schedule[0].size() - schedule[1].size());
+        repeat ((gap + 1) / 2) schedule[0].push_back(idle_word());
+        repeat (gap / 2) schedule[1].push_back(idle_word());
+      end
+    end
+
+    // Start lane 1 just after lane 0 takes its first word, so that each lane 1 word follows its lane 0 word
+    schedule_on = '{0, 0};
+    lane_half = '{0.725, 0.725};
+    repeat (8) @(posedge clk_core);
+    @(negedge lane_clk[0]);
+    lane_raw[0] = schedule[0];
+    #(lane_half[0] / 2 + 0.01);
+    lane_raw[1] = schedule[1];
+    $display("gaps: gaps of 1, 2, 3, 5, 8, 17 and 120 cycles, six rounds, %0d lane words from %0.0f ns",
+             schedule[0].size(), $realtime);
+    access_loop_on = 1;
+    fork
+      access_loop();
+    join_none
+    while (lane_raw[0].size() > 0 || lane_raw[1].size() > 0) @(posedge clk_core);
+    access_loop_on = 0;
+    while (!access_loop_done) @(posedge clk_core);
+
+    // Send what is left of the frames that the schedule cut off
+    schedule_on = '{1, 1};
+    wait_quiet();
+    model.settle();
+    lane_half = '{0.8, 0.8};
+    $display("gaps: bursts and gaps checked at %0.0f ns", $realtime);
+
+    // Time the first frame after a long idle
+    // The stream has been quiet for 200 cycles before each wait, so the first frame meets no contention.
+    for (int trial = 0; trial < 4; trial++) begin
+      int idle;
+      int timed;
+      idle = (trial == 1) ? 1000 : 100;
+      repeat (idle) @(posedge clk_core);
+      timed = model.latency_frames;
+      case (trial)
+        0: void'(sources[1].add_frame(64, llid_of(1, 0), KIND_UNICAST, 0, 1));
+        1: void'(sources[6].add_frame(64, llid_of(6, 1), KIND_GROUP, 0, 1));
+        2: void'(sources[3].add_frame(1500, llid_of(3, 2), KIND_UNICAST, 0, 1));
+        default: begin
+          void'(sources[2].add_frame(64, llid_of(2, 3), KIND_UNICAST, 0, 1));
+          void'(sources[5].add_frame(64, llid_of(5, 3), KIND_UNICAST, 0, 1));
+        end
+      endcase
+      wait_quiet();
+      if (model.latency_frames == timed) begin
+        model.error($sformatf("gaps: the first frame after %0d idle cycles was not timed", idle + 200));
+      end else begin
+        $display("gaps: first frame after %0d idle cycles, first beat %.1f cycles after its terminate word",
+                 idle + 200, model.latency_last);
+      end
+    end
     final_checks();
   endtask
 
@@ -2248,7 +2455,7 @@ module ufr_tb;
     model = new(core_period);
     model.self_test();
     for (int port = 0; port < PORTS; port++) sources[port] = new(port);
-    limit = (test_name == "counters") ? 100000.0 : 30000.0;
+    limit = (test_name == "counters") ? 100000.0 : (test_name == "mix") ? 60000.0 : 30000.0;
     if (test_name == "overflow") begin
       lane_half[0] = 0.5;
       lane_half[1] = 0.5;
@@ -2277,7 +2484,7 @@ module ufr_tb;
       "registers":   test_registers();
       "backpressure": test_backpressure();
       "mix":         test_mix();
-      "first_frame": test_first_frame();
+      "gaps":        test_gaps();
       "counters":    test_counters();
       default:       model.error($sformatf("unknown test %s", test_name));
     endcase
