@@ -222,10 +222,10 @@ GATING_BAD_DIR := $(BUILD)/cases/gating_bad
 
 sim-gating-bad: $(SIM_FILES) tests/cases/gating_bad/make_bad.sh
 	@mkdir -p $(GATING_BAD_DIR)
-	@echo "sim: first_frame on a top whose pipe gate wakes late, expecting assertion failures"
+	@echo "sim: gaps on a top whose pipe gate wakes late, expecting assertion failures"
 	sh tests/cases/gating_bad/make_bad.sh rtl/ufr.sv $(GATING_BAD_DIR)/ufr.sv
 	! poppy sim --timescale 1ns/1ps --top ufr_tb --seed $(SEED) \
-	  $(filter-out rtl/ufr.sv,$(SIM_FILES)) $(GATING_BAD_DIR)/ufr.sv +test=first_frame \
+	  $(filter-out rtl/ufr.sv,$(SIM_FILES)) $(GATING_BAD_DIR)/ufr.sv +test=gaps \
 	  > $(GATING_BAD_DIR)/sim.log 2>&1
 	grep -A1 'concurrent assertion failed' $(GATING_BAD_DIR)/sim.log | grep -m1 'dut.pipe_clocked'
 	@echo "root gate assertions failed on the bad case as expected"
