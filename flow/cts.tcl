@@ -54,16 +54,20 @@ foreach bterm [$block getBTerms] {
   if {!$feeds_port} {
     continue
   }
+  # The port keeps its net, which carries the port's name in the netlist,
+  # and the driver and the other loads move to a new one
   set name [string map {[ _ ] _} [$bterm getName]]_buffer
   set buffer [odb::dbInst_create $block $output_buffer $name]
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inner_net [odb::dbNet_create $block ${name}_in]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
   incr output_buffers
 }
 detailed_placement
