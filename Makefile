@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 BUILD   := build
 SIGNOFF := signoff run signoff/ufr.toml
+SIGNOFF_FLAGS ?=
 THREADS ?= 8
 
 json_list = $(shell python3 -c 'import json;d=json.load(open("design.json"));print(" ".join($(1)))')
@@ -19,16 +20,16 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all test ci lint bench-signoff mutants early check-floorplan check-floorplan-bad \
-        route-signoff picture signoff clean
+        route-signoff picture handoff check-handoff check-handoff-bad signoff clean
 
 # Every result from committed files
-all: gds views picture
+all: gds views picture handoff
 
 # The test command, which CI runs
 test: ci
 
-ci: lint bench-signoff mutants synth equiv place early check-floorplan check-floorplan-bad \
-    scan-flush scan-flush-bad final route-signoff equiv-layout
+ci: lint bench-signoff sim-gating-bad mutants synth equiv place early check-floorplan \
+    check-floorplan-bad scan-flush scan-flush-bad final route-signoff equiv-layout
 
 # Lint the RTL with the memory and clock gate models
 lint:
@@ -81,9 +82,134 @@ picture: $(BUILD)/pnr/final.def
 	  openroad -exit -no_init flow/picture.tcl 2>&1 | tail -2
 	convert $(BUILD)/pnr/final.png -resize 420x -colors 64 doc/layout.png
 
-# Run the whole sign-off and the project's own measurements, outside CI
+# Hand-off to the chip
+
+HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+HANDOFF_MODES  := func shift
+
+# Name the commit of the layout and its views when they were built at another one
+LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
+
+HANDOFF_LAYOUT  := ufr.gds ufr.lef ufr.v ufr_scan_chains.txt \
+  $(foreach corner,$(VIEW_CORNERS),ufr_$(corner).lib ufr_$(corner).spef)
+HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),ufr_$(mode)_$(corner).sdc))
+HANDOFF_WANTED  := lane_report_SS lane_report_FF idle_power_TT idle_power_SS
+HANDOFF_REPORTS := $(patsubst $(CHECKS_DIR)/logs/%.log,%.txt,\
+  $(wildcard $(foreach report,$(HANDOFF_WANTED),$(CHECKS_DIR)/logs/$(report).log)))
+HANDOFF_MISSING := $(filter-out $(HANDOFF_REPORTS),$(addsuffix .txt,$(HANDOFF_WANTED)))
+HANDOFF_FILES   := $(HANDOFF_LAYOUT) $(HANDOFF_SDC) $(HANDOFF_REPORTS)
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+.PRECIOUS: $(PNR_DIR)/views/ufr_func_%.sdc $(PNR_DIR)/views/ufr_shift_%.sdc
+
+# Resolve each mode's port budgets at each corner into constraints that stand alone
+handoff_sdc_inputs := $(PNR_DIR)/final.v flow/handoff_sdc.tcl flow/common.tcl /opt/signoff/sdc.tcl
+define handoff_sdc
+	@echo "handoff: $(1) constraints at the $* corner"
+	RESULTS_DIR=$(PNR_DIR) VIEW_CORNER=$* VIEW_MODE=$(1) FLOW_HOME=$(FLOW_HOME) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	  openroad -exit -no_init -threads $(THREADS) flow/handoff_sdc.tcl \
+	  2>&1 | tee $(PNR_DIR)/handoff_$(1)_$*.log | grep -E '^(clk_|wrote|Error)'
+endef
+
+$(PNR_DIR)/views/ufr_func_%.sdc: $(handoff_sdc_inputs) $(PNR_DIR)/views/ufr_%.spef constraints/ufr_func.sdc
+	$(call handoff_sdc,func)
+
+$(PNR_DIR)/views/ufr_shift_%.sdc: $(handoff_sdc_inputs) $(PNR_DIR)/views/ufr_%.spef constraints/ufr_shift.sdc
+	$(call handoff_sdc,shift)
+
+# Copy the layout and its views
+$(HANDOFF_DIR)/ufr.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+$(HANDOFF_DIR)/ufr.v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+$(HANDOFF_DIR)/ufr%: $(PNR_DIR)/views/ufr%
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+# Name the ports of each chain in the chain description
+$(HANDOFF_DIR)/ufr_scan_chains.txt: $(PNR_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	sed -E -e 's/^chain ([0-9]+) /chain \1 scan_in_i[\1] scan_out_o[\1] /' \
+	  -e 's/^# chain N domain/# chain N scan_in_i[N] scan_out_o[N] domain/' $< > $@
+
+# Keep a report's results and figures without the banner and messages of its session
+$(HANDOFF_DIR)/%.txt: $(CHECKS_DIR)/logs/%.log
+	@mkdir -p $(@D)
+	grep -Ev '^(\[|OpenROAD |Features included|This program is licensed|Components of this program)' $< > $@
+
+# List every file with the commit it came from and its hash
+# A constraint file names its commit in its header, and a report in the
+# figures file of its session.
+handoff_line = echo "$(1) $(2) $$(sha256sum < $(HANDOFF_DIR)/$(1) | cut -d' ' -f1)";
+
+$(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
+	@{ echo "# file commit sha256"; \
+	  $(foreach file,$(HANDOFF_LAYOUT),$(call handoff_line,$(file),$(LAYOUT_COMMIT))) \
+	  $(foreach file,$(HANDOFF_SDC),$(call handoff_line,$(file),$$(sed -n 's/^# Written at commit \([^ ]*\) .*/\1/p' \
+	    $(HANDOFF_DIR)/$(file) | grep . || echo unknown))) \
+	  $(foreach file,$(HANDOFF_REPORTS),$(call handoff_line,$(file),$$(awk 'NR == 1 {sub(/:.*/, "", $$3); print $$3}' \
+	    $(CHECKS_DIR)/figures/$(basename $(file)).txt 2>/dev/null || echo unknown))) \
+	  $(foreach file,$(HANDOFF_MISSING),echo "# $(file) not gathered: make checks writes it";) \
+	} > $@.new
+	mv $@.new $@
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), $(words $(HANDOFF_MISSING)) reports missing"
+
+# Hand-off read-back
+
+HANDOFF_CHECK_CORNERS := SS FF
+corner_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+handoff_check_env = CHECK_COMMIT=$(CHECK_COMMIT) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR)
+handoff_views := $(HANDOFF_DIR)/ufr.lef \
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_DIR)/ufr_$(call corner_view,$(corner)).lib \
+    $(HANDOFF_DIR)/ufr_func_$(call corner_view,$(corner)).sdc)
+
+# Time the routed layout at a corner, as the views' reference
+$(CHECKS_DIR)/figures/handoff_layout_%.txt: $(LAYOUT_DEF) $(PNR_DIR)/views/ufr_slow.spef $(PNR_DIR)/views/ufr_fast.spef \
+    checks/handoff_readback.tcl checks/common.tcl constraints/ufr_func.sdc
+	@mkdir -p $(CHECKS_DIR)/logs
+	@echo "handoff: layout timing at $* on $(LAYOUT_DEF)"
+	$(handoff_check_env) CHECKS_DIR=$(CHECKS_DIR) READBACK_SIDE=layout CORNER=$* LAYOUT_DEF=$(LAYOUT_DEF) \
+	  LAYOUT_SPEF=$(PNR_DIR)/views/ufr_$(call corner_view,$*).spef $(check_session) checks/handoff_readback.tcl \
+	  2>&1 | tee $(CHECKS_DIR)/logs/handoff_layout_$*.log | $(check_lines) || { rm -f $@; exit 1; }
+
+check-handoff: $(handoff_views) $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(CHECKS_DIR)/figures/handoff_layout_$(corner).txt)
+	@status=0; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  echo "handoff: views read back at $$corner"; \
+	  $(handoff_check_env) CHECKS_DIR=$(CHECKS_DIR) READBACK_SIDE=views CORNER=$$corner \
+	    $(check_session) checks/handoff_readback.tcl \
+	    2>&1 | tee $(CHECKS_DIR)/logs/handoff_readback_$$corner.log | $(check_lines) || status=1; \
+	done; \
+	exit $$status
+
+# Make every clock-to-output arc of the fast view a tenth slower
+check-handoff-bad: $(handoff_views) $(CHECKS_DIR)/figures/handoff_layout_FF.txt
+	@mkdir -p $(CASES_DIR)/handoff_bad
+	@echo "handoff: fast view with slower clock-to-output, expecting a failure"
+	python3 tests/cases/handoff_bad/scale_clock_to_output.py $(HANDOFF_DIR)/ufr_fast.lib \
+	  $(CASES_DIR)/handoff_bad/ufr_fast.lib 1.1
+	! $(handoff_check_env) CHECKS_DIR=$(CASES_DIR)/handoff_bad READBACK_SIDE=views CORNER=FF \
+	  HANDOFF_LIB=$(CASES_DIR)/handoff_bad/ufr_fast.lib READBACK_LAYOUT=$(CHECKS_DIR)/figures/handoff_layout_FF.txt \
+	  $(check_session) checks/handoff_readback.tcl > $(CASES_DIR)/handoff_bad/readback.log 2>&1
+	grep -E '^FAIL' $(CASES_DIR)/handoff_bad/readback.log
+	grep -q '^FAIL  pb_\*_o latest clock-to-output at FF' $(CASES_DIR)/handoff_bad/readback.log
+	grep -q '^FAIL  pb_\*_o earliest clock-to-output at FF' $(CASES_DIR)/handoff_bad/readback.log
+	@echo "hand-off read-back failed on its bad view as expected"
+
+# Run the whole sign-off, the project's own measurements and the hand-off
+# read-back, outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: all
-	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	status=0; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

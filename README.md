@@ -57,9 +57,12 @@ apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8bde3a5, the last change to `rtl/` (the
-descriptor queue depth set to 24). From then on a change to the RTL needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 8bde3a5 (the descriptor queue depth set to
+24). From then on a change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit. One change followed: the
+root clock gates of commit 95b33a8, for the idle power report of run 07
+(56.1% of full load against 15%), with the plan's idle clock gating section
+and rows G1 to G7 of the design review.
 
 ## Building
 
@@ -71,11 +74,12 @@ says which tool runs each step. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make` | Synthesis, floorplan, power grid, scan flop swap and stitching, placement, clock trees, routing, GDS, the hand-off views (LEF, Liberty and SPEF per corner, SDC per mode, netlist) and the picture |
-| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, mutants, synthesis with its equivalence proof, the layout through detailed routing, the early sign-off run on the placed design, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the sign-off command's routing and slack checks on the routed layout, and the equivalence proof of the routed netlist |
+| `make` | Synthesis, floorplan, power grid, scan flop swap and stitching, placement, clock trees, routing, the ECO stage, GDS, the hand-off views and the picture |
+| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, the root gate assertions on their bad case, mutants, synthesis with its equivalence proof, the layout through routing and the ECO stage, the early sign-off run on the placed design, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the sign-off command's routing and slack checks on the routed layout, and the equivalence proof of the routed netlist |
 | `make sim-TEST` | One testbench run in the simulator, for example `make sim-sustained` |
 | `make model` | The two protocol models (needs the Debian package rumur), outside CI |
-| `make signoff` | The whole sign-off, then the project's own measurements (`make checks`: reset check in four states, lane and clock reports, idle power ratio, SLVT share, utilization; `make checks-bad` shows each failing on its bad case) |
+| `make handoff` | The hand-off views in `build/handoff` (GDS, LEF, Liberty, SPEF and SDC per corner, netlist, scan chains, lane and idle power reports, manifest); `make check-handoff` reads them back against the routed layout, and `make check-handoff-bad` shows that check failing on a bad view |
+| `make signoff` | The whole sign-off, then the project's own measurements (`make checks`: reset check in four states, lane and clock reports, idle power ratio, SLVT share, utilization; `make checks-bad` shows each failing on its bad case), then the hand-off and its read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every result and is not committed. Stages rerun when the
 content of their inputs changes.
@@ -92,7 +96,7 @@ content of their inputs changes.
 | `checks/` | Floorplan and scan check, and the project's own measurements (lane and clock reports, idle power, SLVT share, utilization) |
 | `tools/` | Tool commands, synthesis script and tool notes |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `doc/` | Plan, interface specification, design review, protocol models |
+| `doc/` | Plan, interface specification, design review, protocol models, integration notes for the chip |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project's own checks must fail on |
 
