@@ -9,3 +9,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 05_stitched_route_gap,774446d,route,31.7,0,4.8,0,0,33018,macro rows 0.96 um apart in a scratch floorplan; sign-off +34.4 ps setup and +3.8 ps hold in func; shift hold -132.7 ps on 154 lane-to-core paths
 06_first_signoff,f2d6256,signoff,22.8,0,4.7,0,0,34455,whole sign-off 25 passed; structure crossings gatesim record failed; structure and crossings pass on rerun
 07_idle_breakdown,f2d6256,power,,,,,,,idle 56.1% of full load at TT (10.87 of 19.37 mW); breakdown by kind and unit
+08_root_gates,a4db58d,route,36.0,0,1.6,0,0,34013,root clock gates; idle 6.6% of full load at TT (1.02 of 15.55 mW); sign-off --only slack electrical clocks structure crossings equiv pass
