@@ -147,8 +147,17 @@ proc check_layout {def_file} {
   set utilization [expr {$core_area > 0 ? ($cell_area + $macro_area) / $core_area : 0}]
   set percent [format %.1f%% [expr {100 * $utilization}]]
   if {$stage eq "floorplan"} {
-    result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-      "utilization at the floorplan" "$percent, target [expr {100 * $target_utilization}]% +- [expr {100 * $utilization_tolerance}]"
+    # The outline was sized for the target at RTL freeze and is kept since,
+    # so a later netlist may start below the target but never above it
+    set outline {}
+    if {[info exists ::core_outline]} {
+      set outline $::core_outline
+    }
+    result [expr {[llength $outline] == 2 && abs([um $core_width] - [lindex $outline 0]) < 0.001
+                  && abs([um $core_height] - [lindex $outline 1]) < 0.001}] \
+      "core outline frozen at RTL freeze" "[um $core_width] x [um $core_height] um, frozen $outline"
+    result [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
+      "utilization at the floorplan" "$percent, at most [expr {100 * ($target_utilization + $utilization_tolerance)}]% in the frozen outline"
   } else {
     result [expr {$utilization >= $target_utilization - $utilization_tolerance && $utilization <= $placed_utilization_max}] \
       "utilization after placement" "$percent, at most [expr {100 * $placed_utilization_max}]%"

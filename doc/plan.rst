@@ -341,7 +341,11 @@ counts, about 20,000 scan flops at 0.36 um2 and 65,000 other cells at about
 0.085 um2 give 12,700 um2 of cells. The macros add 19,700 um2 (eight of
 16.72 x 84 um, eight of 16.72 x 42 um and eight of 8.36 x 42 um), so the
 core is about 51,000 um2, roughly 206 um wide and 247 um tall. The layout
-scripts take the measured cell area, not this estimate.
+scripts took the measured cell area, not this estimate, and the outline
+they gave at RTL freeze (core 207.36 x 248.40 um, die 211.68 x 252.72 um,
+62.9% at the floorplan) is frozen since. The root clock gates took about
+2% of cell area out, so the current netlist starts at 62.2% in the same
+outline.
 
 - West band: each lane receiver's capture flops within a few microns of
   their pins, with the lane clock pin in the middle of its 36 data pins, and

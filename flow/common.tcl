@@ -40,6 +40,10 @@ foreach macro $macro_masters {
 set site_name asap7sc7p5t
 set core_utilization 0.63
 set core_aspect 1.2
+
+# Core outline frozen at RTL freeze (8bde3a5), where it gave 62.9% at the
+# floorplan; later netlists keep it, whatever their cell area
+set core_outline {207.36 248.40}
 set core_margin 2.16
 set macro_halo 1.08
 set macro_row_gap 0.96

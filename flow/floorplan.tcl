@@ -66,6 +66,10 @@ foreach width_steps [list [expr {floor($columns)}] [expr {ceil($columns)}]] {
     }
   }
 }
+puts [format "core sized for %.0f%%: %.2f x %.2f um" [expr {100 * $core_utilization}] $core_width $core_height]
+
+# Keep the outline frozen at RTL freeze
+lassign $core_outline core_width core_height
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]

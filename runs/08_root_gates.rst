@@ -6,6 +6,13 @@ the clock pin (plan, idle clock gating section), for the idle power report
 of run 07. The layout followed in three steps, each rebuilt by ``make``
 from the clock tree stage on.
 
+The floorplan stage still sized the core for 63% utilization from the
+netlist's cell area, so this layout came out smaller than the outline
+frozen at RTL freeze: die 209.52 x 250.56 um (52,497 um2) against
+211.68 x 252.72 um. The next commit holds the floorplan to the frozen
+outline (62.1% at the floorplan, 63.1% after placement, +30.9 ps setup and
++6.5 ps hold in the flow); run 09 gives that layout's sign-off figures.
+
 Clock tree
 ----------
 
