@@ -93,6 +93,19 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins taken off the tree: [llength $memory_pins]"
 
+# Hold the root gates beside the clock pin
+# The tree builder would move each gate toward its group's registers and
+# leave a long trunk toggling in idle; fixed, the group's tree starts at
+# the gate instead.
+set root_gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_root\.g_gate\[\d+\]\.u_gate\.u_icg$} [string map {\\ {}} [$inst getName]]]} {
+    $inst setPlacementStatus FIRM
+    incr root_gates
+  }
+}
+puts "root gates held at the clock pin: $root_gates"
+
 # Build the trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
@@ -160,6 +173,107 @@ estimate_parasitics -placement
 # Even out the core tree around the memories' buffers
 repair_clock_tree -max_skew 40
 estimate_parasitics -placement
+
+# Bring late registers on port paths back toward their clock's mean arrival
+# Port budgets count from the mean arrival at the registers, and sign-off
+# holds every register on a port path within 5% of the period of it
+# (35 ps), which a register at the end of a long branch can miss. Such a
+# register moves to the nearby leaf of the same branch whose arrival lies
+# closest to the mean, so that the move does not widen the tree's skew.
+set port_reach 15
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_en_i|scan_mode_i|rst_|lane[01]_data_i)} [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_cells {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only] \
+               [get_fanin -to [all_outputs] -startpoints_only]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  dict set port_cells [get_full_name [$pin instance]] 1
+}
+puts "registers on port paths: [dict size $port_cells]"
+
+# Find the first cell above a clock net that is not a buffer
+proc branch_root {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
+}
+
+# Find the arrival at a clock buffer's output at the slow corner, midway between early and late
+proc buffer_arrival {inst} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins [string map {\\ {}} [$inst getName]]/Y]}
+  if {[regexp -line {^\(\S+ \^\) r (\S+):(\S+)} $text -> early late] && $early ne "---"} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return {}
+}
+
+set branch_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend branch_leaves [branch_root [[$inst findITerm A] getNet]] $inst
+      break
+    }
+  }
+}
+set port_search [dbu 40.0]
+foreach clock {clk_core clk_ctrl} {
+  set mean [mean_latency $clock]
+  set moved 0
+  foreach pin [flop_clock_pins $clock] {
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $port_cells $name]} {
+      continue
+    }
+    set arrival [lindex [clock_arrivals [list $pin] slow] 0]
+    if {$arrival <= $mean + $port_reach} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    set root [branch_root [[$leaf findITerm A] getNet]]
+    if {![dict exists $branch_leaves $root]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set best {}
+    foreach candidate [dict get $branch_leaves $root] {
+      set candidate_box [$candidate getBBox]
+      if {$candidate eq $leaf || abs([$candidate_box xCenter] - [$box xCenter]) + abs([$candidate_box yCenter] - [$box yCenter]) > $port_search} {
+        continue
+      }
+      set candidate_arrival [buffer_arrival $candidate]
+      if {$candidate_arrival eq {}} {
+        continue
+      }
+      set error [expr {abs($candidate_arrival - ($mean - 5))}]
+      if {$best eq {} || $error < [lindex $best 0]} {
+        set best [list $error $candidate $candidate_arrival]
+      }
+    }
+    if {$best eq {} || [lindex $best 2] > $arrival - 10} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[[lindex $best 1] findITerm Y] getNet]
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts [format "%s port registers moved to nearer leaves: %d, mean %.1f ps at the slow corner" \
+    $clock $moved [mean_latency $clock]]
+}
 
 # Shorten each lane tree to its capture flops
 # The lane tree is balanced over all of the lane's registers, so the capture

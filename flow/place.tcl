@@ -93,7 +93,7 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Move the root clock gates and their enable flops beside the core clock pin
+# Move the root clock gates, their enable flops and hold counters beside the core clock pin
 # In idle only the trunk from the pin to these gates toggles, so they stand
 # in a row just inside the north edge, centred on the pin, and the legalizer
 # below takes the nearest free sites.
@@ -101,7 +101,7 @@ set clock_box [[$block findBTerm clk_core_i] getBBox]
 set root_y [expr {[[$block getCoreArea] yMax] - [dbu 2.0]}]
 set root_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_root\.g_gate\[\d+\]\.(u_gate\.u_icg|en_q)} [string map {\\ {}} [$inst getName]]]} {
+  if {[regexp {^u_root\.g_gate\[\d+\]\.(u_gate\.u_icg|en_q|hold_q)} [string map {\\ {}} [$inst getName]]]} {
     lappend root_cells $inst
   }
 }
