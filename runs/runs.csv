@@ -10,3 +10,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 06_first_signoff,f2d6256,signoff,22.8,0,4.7,0,0,34455,whole sign-off 25 passed; structure crossings gatesim record failed; structure and crossings pass on rerun
 07_idle_breakdown,f2d6256,power,,,,,,,idle 56.1% of full load at TT (10.87 of 19.37 mW); breakdown by kind and unit
 08_root_gates,a4db58d,route,36.0,0,1.6,0,0,34013,root clock gates; idle 6.6% of full load at TT (1.02 of 15.55 mW); sign-off --only slack electrical clocks structure crossings equiv pass
+09_clean_signoff_run,b02652a,signoff,41.8,0,6.1,0,0,,clean checkout; 26 passed; failed mutants (listed) and clocks port skew 39.6 ps over 35.5 ps
