@@ -11,9 +11,10 @@ over it on M8 and M9.
 
 What the block does at its ports is specified in the interface
 specification. The block is not signed off yet (see `Open items`_). Every
-figure below comes from one of the runs listed in `Figures and their
-sources`_, and will be refreshed from the release run when the layout is
-rebuilt.
+figure below is of the routed layout of commit b02652a, which keeps the
+outline frozen at RTL freeze and stops the core clock at five root gates in
+idle. `Figures and their sources`_ names the run and the log that each
+figure comes from.
 
 Views
 -----
@@ -103,16 +104,16 @@ in ``ufr.lef``.
      - 206.700
    * - East
      - M4
-     - ``pb_data_o[127:0]`` up to 117.708, then ``pb_time_o``,
+     - ``pb_data_o[127:0]`` up to 114.636, then ``pb_time_o``,
        ``pb_status_o``, ``pb_llid_o``, ``pb_queue_o``, ``pb_port_o``,
        ``pb_empty_o``, ``pb_valid_o``, ``pb_ready_i``, ``pb_sop_o`` and
        ``pb_eop_o`` interleaved
-     - 93.420
-     - 155.436
+     - 91.692
+     - 159.756
    * - North
      - M5
-     - ``s_axil_*``, ``irq_o``, ``clk_ctrl_i`` (31.308), ``rst_ctrl_ni``
-       (24.492), ``mpcp_time_i[31:0]`` (14.988 to 18.828)
+     - ``s_axil_*``, ``irq_o``, ``clk_ctrl_i`` (32.652), ``rst_ctrl_ni``
+       (26.028), ``mpcp_time_i[31:0]`` (18.156 to 21.132)
      - 2.220
      - 42.540
    * - North
@@ -180,24 +181,24 @@ counted positive:
      - FF
      - Bounds
    * - ``clk_core`` to ``clk_ctrl``, setup slack
-     - 128.0 ps
-     - 397.9 ps
+     - 116.7 ps
+     - 415.0 ps
      - ``clk_ctrl_i`` early
    * - ``clk_core`` to ``clk_ctrl``, hold slack
-     - 83.7 ps
-     - 35.6 ps
+     - 55.3 ps
+     - 13.5 ps
      - ``clk_ctrl_i`` late
    * - ``clk_ctrl`` to ``clk_core``, setup slack
-     - 126.5 ps
-     - 406.2 ps
+     - 53.7 ps
+     - 367.9 ps
      - ``clk_ctrl_i`` late
    * - ``clk_ctrl`` to ``clk_core``, hold slack
-     - 63.4 ps
-     - 17.3 ps
+     - 77.3 ps
+     - 34.8 ps
      - ``clk_ctrl_i`` early
 
-So ``clk_ctrl_i`` may lag ``clk_core_i`` by at most 35 ps and lead it by at
-most 17 ps at the pins, both set by hold at FF, on top of the block's own
+So ``clk_ctrl_i`` may lag ``clk_core_i`` by at most 13 ps and lead it by at
+most 34 ps at the pins, both set by hold at FF, on top of the block's own
 uncertainty.
 
 Each lane clock is forwarded with its 36 data pins and is center-aligned
@@ -216,18 +217,18 @@ then leave this margin in the window:
      - Setup at FF
      - Hold at FF
    * - Lane 0
-     - 81.0 ps
-     - 33.3 ps
-     - 96.1 ps
-     - 73.3 ps
+     - 80.3 ps
+     - 46.7 ps
+     - 96.3 ps
+     - 79.6 ps
    * - Lane 1
-     - 80.8 ps
-     - 42.5 ps
-     - 95.6 ps
-     - 78.0 ps
+     - 83.0 ps
+     - 39.1 ps
+     - 98.3 ps
+     - 74.4 ps
 
-The lane trees reach their 72 capture flops in at most 128.2 ps at SS, with
-at most 7.3 ps of spread between them (``lane_report_SS.txt``).
+The lane trees reach their 72 capture flops in at most 128.1 ps at SS, with
+at most 7.7 ps of spread between them (``lane_report_SS.txt``).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -248,36 +249,57 @@ the clock pin (rising edge, zero input transition, nominal delays):
      - FF min
      - FF max
    * - ``clk_core_i``
-     - 226.4 ps
-     - 289.3 ps
-     - 166.2 ps
-     - 218.3 ps
-     - 131.4 ps
-     - 177.5 ps
+     - 252.3 ps
+     - 366.5 ps
+     - 190.4 ps
+     - 272.5 ps
+     - 152.9 ps
+     - 219.9 ps
    * - ``clk_ctrl_i``
-     - 269.8 ps
-     - 277.0 ps
-     - 199.7 ps
-     - 204.8 ps
-     - 158.1 ps
-     - 161.9 ps
+     - 319.7 ps
+     - 327.9 ps
+     - 236.5 ps
+     - 242.3 ps
+     - 187.1 ps
+     - 191.3 ps
    * - ``lane0_clk_i``
-     - 88.0 ps
-     - 139.5 ps
-     - 65.8 ps
-     - 103.2 ps
-     - 53.0 ps
-     - 83.1 ps
+     - 85.2 ps
+     - 142.8 ps
+     - 64.5 ps
+     - 105.8 ps
+     - 52.4 ps
+     - 84.6 ps
    * - ``lane1_clk_i``
-     - 90.4 ps
-     - 139.0 ps
-     - 67.2 ps
-     - 101.4 ps
-     - 54.1 ps
-     - 80.5 ps
+     - 89.2 ps
+     - 147.2 ps
+     - 67.1 ps
+     - 109.8 ps
+     - 54.5 ps
+     - 88.6 ps
 
-The lane clocks need no balancing against the rest of the chip, because
-their data are timed against the lane clock at the pin.
+The core figures include the trunk, the root gates and the group trees
+behind them (see `Root clock gates`_). The lane clocks need no balancing
+against the rest of the chip, because their data are timed against the lane
+clock at the pin.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+The core clock is stopped in idle at five root clock gates, one for each
+group of registers that can stop together: the pipeline, the descriptor
+queues, the frame banks, the drain with the LLID tables and counter banks,
+and the register file. ``clk_core_i`` drives one buffer and loads your tree
+with about 14 fF (the pin capacitance of the timing views). The trunk
+behind that buffer feeds the five gates and the few registers that stay on
+the free clock. A gate opens at least one cycle
+before its group must take data and closes four cycles after its last wake
+term falls, so the block's latency and throughput are those of a free
+clock. Nothing changes at the ports, and the block needs no signal from
+you for this.
+
+Keep ``clk_core_i`` running in idle as before. With the lane clocks
+running and no blocks arriving, the block then draws the idle figures of
+`Power`_. In scan shift ``scan_en_i`` holds every gate open.
 
 Resets
 ------
@@ -398,26 +420,26 @@ from the clock edge at the input of the clock pin's driving cell:
      - FF early
      - FF late
    * - ``clk_core``
-     - 262.6 ps
-     - 311.9 ps
-     - 193.5 ps
-     - 223.9 ps
-     - 152.6 ps
-     - 176.8 ps
+     - 294.2 ps
+     - 344.7 ps
+     - 214.5 ps
+     - 249.0 ps
+     - 168.0 ps
+     - 196.7 ps
    * - ``clk_ctrl``
-     - 261.2 ps
-     - 295.6 ps
-     - 193.3 ps
-     - 218.3 ps
-     - 152.9 ps
-     - 172.2 ps
+     - 308.8 ps
+     - 349.0 ps
+     - 228.4 ps
+     - 257.6 ps
+     - 180.5 ps
+     - 203.0 ps
    * - ``clk_scan``
-     - 248.2 ps
-     - 284.9 ps
-     - 180.6 ps
-     - 214.2 ps
-     - 143.0 ps
-     - 167.9 ps
+     - 124.8 ps
+     - 148.2 ps
+     - 92.5 ps
+     - 108.9 ps
+     - 73.9 ps
+     - 86.4 ps
 
 The block meets its budgets with this slack, from its own timing of the
 routed layout:
@@ -432,19 +454,19 @@ routed layout:
      - Setup at FF
      - Hold at FF
    * - ``pb_ready_i`` in
-     - 14.8 ps
-     - 70.5 ps
-     - 185.2 ps
-     - 32.4 ps
+     - 53.7 ps
+     - 36.8 ps
+     - 195.3 ps
+     - 26.0 ps
    * - ``mpcp_time_i`` in
-     - 129.5 ps
-     - 53.2 ps
-     - 271.5 ps
-     - 17.4 ps
+     - 129.9 ps
+     - 53.9 ps
+     - 271.8 ps
+     - 14.5 ps
 
-Clock-to-output from the edge at the clock pin's driving cell is 377.9 to
-559.9 ps at SS and 207.2 to 300.1 ps at FF on ``pb_*_o``, and 378.0 to
-516.7 ps at SS and 209.0 to 269.8 ps at FF on ``s_axil_*_o``.
+Clock-to-output from the edge at the clock pin's driving cell is 408.3 to
+611.7 ps at SS and 223.7 to 315.9 ps at FF on ``pb_*_o``, and 424.9 to
+567.5 ps at SS and 236.6 to 301.7 ps at FF on ``s_axil_*_o``.
 
 Power grid
 ----------
@@ -459,11 +481,12 @@ pitch of your M8 straps sets how far the current runs along M7.
 
 With ideal supplies on those straps and the memories at their stated
 power (3.0 mW for a frame bank, 1.8 mW for an LLID table and 1.2 mW for a
-counter bank), the block's own static drop at TT is 0.72% on ``VDD``
-(5.02 mV) and 0.86% on ``VSS`` (6.03 mV). The limit is 3% per rail for the
-chip and the block together, because the two drops add, so your grid down
-to the M7 straps may drop at most 2.28% on ``VDD`` and 2.14% on ``VSS``.
-The drop rests on the memories' stated power and is an estimate.
+counter bank), the block's own static drop on the full-load workload at TT
+is 0.624% on ``VDD`` (4.37 mV) and 0.602% on ``VSS`` (4.21 mV), both worst
+at about x 175.8, y 86.0 um. The limit is 3% per rail for the chip and the
+block together, because the two drops add, so your grid down to the M7
+straps may drop at most 2.37% on ``VDD`` and 2.39% on ``VSS``. The drop
+rests on the memories' stated power and is an estimate.
 
 Power
 -----
@@ -477,20 +500,26 @@ Power
      - Cells at SS
      - Memories
    * - Full load (both lanes at their peak rate)
-     - 19.37 mW
-     - 15.81 mW
-     - 94.2 mW
+     - 15.02 mW
+     - 12.39 mW
+     - 65.74 mW
    * - Idle (lane clocks running, no blocks)
-     - 10.87 mW
-     - 9.08 mW
-     - 94.2 mW
+     - 0.98 mW
+     - 1.22 mW
+     - 3.15 mW
 
-Idle cell power is 56.1% of full load at TT (57.4% at SS), against a limit
-of 15%, so the block misses its idle target (see `Open items`_). The
-sign-off command puts the whole block at 159.9 mW at TT on the same
-full-load workload, 142.3 mW of it in the memories, 3.1 mW of it leakage.
-Both memory figures rest on the memories' typical-only model and stated
-power, and are estimates.
+Idle cell power is 6.5% of full load at TT (9.9% at SS), within the limit
+of 15%. In idle the root gates stop the clocks of 23,234 of the block's
+24,797 registers and of all 24 memories. What still toggles is the core
+trunk up to the root gates (26 clock cells, 0.24 mW at TT), the control and
+lane trees, and the registers on the free clocks (the AXI4-Lite engine, the
+lane capture flops and FIFOs, the lane arbiter, the reset synchronizers and
+the gates' enables).
+
+The sign-off command puts the whole block at 128.8 mW at TT on the same
+full-load workload, 115.5 mW of it in the memories and 3.1 mW of it
+leakage. The memory figures rest on the memories' typical-only model and
+stated power, and are estimates.
 
 Scan
 ----
@@ -507,16 +536,16 @@ flip-flop of the block is on a chain, and no chain crosses a clock domain.
      - Length
      - Falling-edge flops at the head
      - Output inverted
-   * - 0 to 11
+   * - 0, 2, 5, 7, 10
      - ``clk_core_i``
-     - 1786 each
-     - 0
-     - no
-   * - 12
-     - ``clk_core_i``
-     - 1787
+     - 1787 each
      - 0
      - yes
+   * - 1, 3, 4, 6, 8, 9, 11, 12
+     - ``clk_core_i``
+     - 1788 each
+     - 0
+     - no
    * - 13
      - ``clk_ctrl_i``
      - 76
@@ -571,116 +600,119 @@ a tenth slower and shows the read-back failing on it.
      - FF layout
      - Apart
    * - ``pb_ready_i`` setup slack
-     - 15.3
-     - 14.8
-     - +0.5
-     - 187.3
-     - 185.2
-     - +2.1
+     - 53.9
+     - 53.7
+     - +0.2
+     - 197.1
+     - 195.3
+     - +1.8
    * - ``mpcp_time_i`` setup slack
-     - 133.3
-     - 129.5
-     - +3.8
-     - 274.4
-     - 271.5
+     - 134.0
+     - 129.9
+     - +4.0
+     - 274.7
+     - 271.8
      - +2.9
    * - ``pb_*_o`` latest clock-to-output
-     - 564.2
-     - 560.0
-     - +4.2
-     - 304.0
-     - 300.1
-     - +3.9
+     - 616.5
+     - 611.7
+     - +4.8
+     - 319.3
+     - 315.9
+     - +3.4
    * - ``pb_*_o`` earliest clock-to-output
-     - 380.7
-     - 377.9
-     - +2.8
-     - 209.6
-     - 207.2
+     - 411.3
+     - 408.3
+     - +3.0
+     - 226.0
+     - 223.7
      - +2.3
    * - ``s_axil_*_o`` latest clock-to-output
-     - 886.6
-     - 516.7
-     - +369.9
-     - 403.3
-     - 269.8
-     - +133.5
-   * - ``s_axil_*_o`` earliest clock-to-output
-     - 377.2
-     - 378.1
-     - -0.8
-     - 208.4
-     - 209.0
-     - -0.6
-   * - Lane 0 window setup slack
-     - 81.3
-     - 81.0
-     - +0.3
-     - 96.3
-     - 96.1
+     - 567.7
+     - 567.5
      - +0.2
+     - 301.7
+     - 301.7
+     - 0.0
+   * - ``s_axil_*_o`` earliest clock-to-output
+     - 424.2
+     - 424.9
+     - -0.7
+     - 235.9
+     - 236.6
+     - -0.7
+   * - Lane 0 window setup slack
+     - 80.5
+     - 80.3
+     - +0.2
+     - 96.5
+     - 96.3
+     - +0.1
    * - Lane 0 window hold slack
-     - 32.8
-     - 33.3
-     - -0.5
-     - 72.8
-     - 73.3
-     - -0.4
-   * - Lane 1 window setup slack
-     - 80.9
-     - 80.8
-     - +0.1
-     - 95.7
-     - 95.6
-     - +0.1
-   * - Lane 1 window hold slack
-     - 42.2
-     - 42.5
+     - 46.4
+     - 46.7
      - -0.3
-     - 77.8
-     - 78.0
+     - 79.4
+     - 79.6
      - -0.2
+   * - Lane 1 window setup slack
+     - 83.4
+     - 83.0
+     - +0.4
+     - 98.6
+     - 98.3
+     - +0.3
+   * - Lane 1 window hold slack
+     - 38.6
+     - 39.1
+     - -0.6
+     - 74.0
+     - 74.4
+     - -0.4
    * - ``pb_ready_i`` hold slack (shown only)
-     - 60.8
-     - 70.5
-     - -9.6
-     - 26.6
-     - 32.4
-     - -5.8
+     - 32.5
+     - 36.8
+     - -4.3
+     - 22.8
+     - 26.0
+     - -3.2
    * - ``mpcp_time_i`` hold slack (shown only)
-     - 49.1
-     - 53.2
-     - -4.1
-     - 14.1
-     - 17.4
+     - 49.2
+     - 53.9
+     - -4.7
+     - 11.2
+     - 14.5
      - -3.3
 
-All figures are in ps, and each must agree within 5 ps. Every one does but
-the latest clock-to-output of ``s_axil_*_o``, so the check fails on that
-figure (see `Open items`_). The views are pessimistic on hold at the core
-inputs, which the check shows without judging.
+All figures are in ps, and each must agree within 5 ps. Every one does, so
+the check passes, with the latest clock-to-output of ``pb_*_o`` at SS
+closest to the bound (4.8 ps). No output is driven from another output's
+net (``s_axil_awready_o`` has a buffer of its own), so the views time
+``s_axil_*_o`` as the layout does. The views are pessimistic on hold at
+the core inputs, which the check shows without judging.
 
 Open items
 ----------
 
-- The block is not signed off. The items that still fail stand in the
-  sign-off configuration's pending list.
-- The timing views give ``s_axil_wready_o`` a latest clock-to-output
-  370 ps too late at SS (134 ps at FF), and an earliest one that is early
-  too. The pin is driven through one buffer from the ``s_axil_awready_o``
-  pin's net, and the timing model mistimes an output fed from another
-  output's net. Both errors are pessimistic. Until a layout drives each
-  output from its own buffer, time ``s_axil_wready_o`` as
-  ``s_axil_awready_o`` plus that buffer, or time the block flat from its
-  netlist and SPEF.
-- The views read hold at ``pb_ready_i`` up to 9.6 ps worse than the
-  block's own timing, and ``pb_*_o`` clock-to-output up to 4.2 ps later.
-  Both are pessimistic.
-- Idle cell power is 56.1% of full load, against 15%. An RTL change adds
-  clock gates at the root of the core tree for this, so the layout will be
-  rebuilt, and every figure in this guide (pins, insertion delay, budgets'
-  arrivals, slack, power, grid and chains) will be refreshed from that
-  release run.
+- The block is not signed off. The sign-off run of the b02652a layout
+  (run 09) failed on two checks. The mutant check caught 24 of 30 mutants
+  (80%, against 85%), which the sign-off configuration's pending list
+  gives with its cause. The clocks check found ten core port registers
+  clocked up to 39.6 ps after the mean at SS, against 35.5 ps, and the
+  project's clock report gave 387.0 ps insertion and 81.0 ps skew at SS.
+  Commit 4d53ddd holds the root gates at the clock pin and moves late port
+  registers to nearer leaves; its layout gives 360.2 ps and 52.8 ps at SS
+  in the clock report. Its whole sign-off is run 10 in the run records.
+  The figures in this document are still those of b02652a, and will be
+  refreshed from the release run.
+- The views read hold at ``pb_ready_i`` and ``mpcp_time_i`` up to 4.7 ps
+  worse than the block's own timing, and ``pb_*_o`` clock-to-output up to
+  4.8 ps later. Both are pessimistic.
+- In the shift-mode constraints the scan budgets count from a lane-domain
+  register (124.8 ps early and 148.2 ps late at SS), far below the mean
+  scan clock arrival of 309.4 ps at SS that the sign-off command gives for
+  this layout. The cause is not known yet, so time shift mode from the
+  netlist with its SPEF and the block's own shift constraints.
 - The three memory macros have a typical-only timing view, carry a 10%
   derate, and have no layout in the kit. Their power and the IR drop rest
   on their stated power. Your GDS merge must supply their layout by cell
@@ -695,8 +727,8 @@ Open items
 Figures and their sources
 -------------------------
 
-When the layout is rebuilt, refresh each group of figures from the run
-that the table names.
+Every figure is of the routed layout of commit b02652a. When the layout is
+rebuilt, refresh each group of figures from the run that the table names.
 
 .. list-table::
    :header-rows: 1
@@ -706,30 +738,38 @@ that the table names.
      - Run and commit
      - Where to read them
    * - Pins, supply straps, outline, scan chains
-     - Hand-off run, layout of commit e46eaad
+     - Hand-off run, layout of commit b02652a
      - ``ufr.lef``, ``ufr_scan_chains.txt``
-   * - Insertion delay
-     - Hand-off run, layout of commit e46eaad
-     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock
-       pin in ``ufr_CORNER.lib``
+   * - Insertion delay, clock pin load
+     - Hand-off run, layout of commit b02652a
+     - ``min_clock_tree_path``, ``max_clock_tree_path`` and
+       ``capacitance`` of each clock pin in ``ufr_CORNER.lib``
    * - Budgets' arrivals
-     - Hand-off run, layout of commit e46eaad
-     - Header of ``ufr_MODE_CORNER.sdc``
+     - Hand-off run, layout of commit b02652a
+     - Header of ``ufr_MODE_CORNER.sdc``, and
+       ``build/pnr/handoff_MODE_CORNER.log``
    * - Port slack, clock-to-output, crossing slack, read-back
-     - Hand-off run, layout of commit e46eaad
-     - ``make check-handoff``: ``build/checks/logs/handoff_*.log``,
-       figures ``handoff_layout_*`` and ``handoff_views_*``
+     - ``make check-handoff``, layout of commit b02652a
+     - ``build/checks/logs/handoff_layout_SS.log`` and ``_FF.log``
+       (figures ``handoff_layout_*``), ``handoff_readback_SS.log`` and
+       ``_FF.log`` (figures ``handoff_views_*``)
    * - Lane window, lane insertion and spread
-     - Lane report at e46eaad, layout of commit e46eaad
-     - ``lane_report_SS.txt``, ``lane_report_FF.txt``
+     - Lane report, layout of commit b02652a
+     - ``lane_report_SS.txt``, ``lane_report_FF.txt`` (from
+       ``build/checks/logs/lane_report_*.log``)
+   * - Core insertion and skew against the targets
+     - Clock report, layout of commit b02652a
+     - ``build/checks/logs/clock_report_SS.log`` and ``_FF.log``
    * - Idle and full-load cell power, memory power of the check
-     - Idle power check of commit 3078422, layout of commit e46eaad
-     - ``idle_power_TT.txt``, ``idle_power_SS.txt``
-   * - IR drop, total power, leakage
-     - First whole sign-off, commit f2d6256
-     - ``runs/06_first_signoff.rst``; the sign-off report's ``ir`` and
-       ``power`` checks
+     - Idle power check, layout of commit b02652a
+     - ``idle_power_TT.txt``, ``idle_power_SS.txt`` (from
+       ``build/checks/logs/idle_power_*.log``)
+   * - IR drop, total power, leakage, sign-off verdict
+     - Sign-off run of the layout of commit b02652a
+     - ``report.json`` of the sign-off run, checks ``ir``, ``power``,
+       ``clocks`` and ``mutants``
 
-The layout of commit e46eaad was built from the same sources as that of
-commit f2d6256, on which the first whole sign-off ran. The two differ in
-internal net names only, and their lane and port timing agree to 0.1 ps.
+The manifest names commit d8d49af for the views and constraints and
+commit 67bc438 for the lane and idle power reports, the checkouts at which
+``make handoff`` and ``make checks`` gathered them. Neither commit changed
+a layout input after b02652a.
