@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 07_idle_breakdown,f2d6256,power,,,,,,,idle 56.1% of full load at TT (10.87 of 19.37 mW); breakdown by kind and unit
 08_root_gates,a4db58d,route,36.0,0,1.6,0,0,34013,root clock gates; idle 6.6% of full load at TT (1.02 of 15.55 mW); sign-off --only slack electrical clocks structure crossings equiv pass
 09_clean_signoff_run,b02652a,signoff,41.8,0,6.1,0,0,,clean checkout; 26 passed; failed mutants (listed) and clocks port skew 39.6 ps over 35.5 ps
+10_closing_signoff,4d53ddd,signoff,19.9,0,4.3,0,0,,SIGNOFF OPEN: 27 passed; mutants open (listed); idle 6.2% at TT; IR 0.70% VDD 0.74% VSS; --record

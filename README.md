@@ -9,51 +9,81 @@ on a 128-bit valid/ready interface. It is one flat block in ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of commit f2d6256 with its M4 and M5
+The picture is the routed layout of commit 4d53ddd with its M4 and M5
 wiring, drawn by `make picture` (flow/picture.tcl, reduced for this page):
 frame banks on the south edge, LLID tables and counter banks in the
 north-east, lane pins on the west edge, stream pins on the east edge.
 
-**Status: not signed off.** The layout is routed, streamed to GDS and
-judged by the whole sign-off command in both modes; the items that fail are
-listed in `signoff/pending` and under Open items below.
+**Status: not signed off.** The whole sign-off of the routed layout
+(run 10, commit 4d53ddd) gives SIGNOFF OPEN: 27 checks pass, and the mutant check, which caught 24 of 30, stands open in `signoff/pending` with its cause. The project's own measurements (`make checks`) and the hand-off read-back pass on the same layout.
+Release 1.0 has not been made, because the release run requires nothing
+open. What is closed and what is open is listed below.
 
 ## Targets
 
 Each figure names the run and the commit that made it. Run records are in
-`runs/`. Flow figures come from the layout stages' own reports; sign-off
-figures from `signoff run signoff/ufr.toml`.
+`runs/`. Flow figures come from the layout stages' own reports, sign-off
+figures from `signoff run signoff/ufr.toml`, and the rest from the
+project's own measurements (`make checks`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | 709 ps, slack >= 0 | +22.8 ps (sign-off); +24.6 ps at SS by the flow | 06_first_signoff, f2d6256 |
-| Hold, both modes, every corner | slack >= 0 | +4.7 ps (sign-off); +5.7 ps at FF by the flow | 06_first_signoff, f2d6256 |
-| Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | 06_first_signoff, f2d6256 |
-| Lane clock insertion to the capture flops | <= 150 ps | 119.6 / 116.2 ps rise, 128.2 / 125.0 ps fall at SS (lane 0 / 1) | lane report, f2d6256 |
-| Lane capture-flop spread | <= 25 ps | 7.3 / 6.4 ps at SS | lane report, f2d6256 |
-| Lane window slack at SS, setup / hold | >= 0 | +81.0 / +33.3 ps lane 0, +80.8 / +42.5 ps lane 1 | lane report, f2d6256 |
-| Lane window slack at FF, setup / hold | >= 0 | +96.1 / +73.3 ps lane 0, +95.6 / +78.0 ps lane 1 | lane report, f2d6256 |
-| Core clock insertion delay | <= 380 ps | 310.5 ps latest, 287.0 ps mean at SS (flow) | 06_first_signoff, f2d6256 |
-| Core clock skew | <= 60 ps | 47.6 ps at SS (flow) | 06_first_signoff, f2d6256 |
-| Control clock against core | edge-aligned | 278.4 ps mean against 287.0 ps at SS (flow) | 06_first_signoff, f2d6256 |
-| Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained`, 8bde3a5 |
-| First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule; at most 19.1 from the lane pins in the bench (bound 20) | bench `sustained`, 0697e0b |
-| Utilization at the floorplan | 63% | 63.8% after placement; 62.9% at the floorplan | 02_first_placement, 6d75c98 |
-| Core aspect | 1.2 tall to 1 wide | 1.202 | 02_first_placement, 6d75c98 |
-| Routed cells (no taps or fill) | about 85,000 planned (an estimate), at most 170,000 | 78,697 | 06_first_signoff, f2d6256 |
-| SRAM macros | 24 | 24 | 06_first_signoff, f2d6256 |
-| Die and core | | die 211.68 x 252.72 um (53,496 um2), core 207.36 x 248.40 um (51,508 um2) | 06_first_signoff, f2d6256 |
-| Router violations | 0 | 0; sign-off routing, drc and lvs pass | 06_first_signoff, f2d6256 |
-| SLVT share | at most 25% | 0% of the routed cells | SLVT share check, f2d6256 |
-| Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check, f2d6256 |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.3% branches | bench extension, ca1cad5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, control met (sign-off draw); 28 of 30 and 29 of 30 in two earlier draws at 20 descriptors | 06_first_signoff, f2d6256 |
-| Idle standard-cell power | at most 15% of full load | 56.1% at TT, 57.4% at SS (missed) | idle power check, f2d6256 |
-| Static IR drop | at most 3% per rail | ir check passes | 06_first_signoff, f2d6256 |
-| Signal layers | M1 to M7 | routed on M1 to M7 | 06_first_signoff, f2d6256 |
+| Setup, both modes, every corner | 709 ps, slack >= 0 | +19.9 ps (sign-off, func SS, pb_ready_i to the stream register); +21.1 ps at SS by the flow | 10_closing_signoff, 4d53ddd |
+| Hold, both modes, every corner | slack >= 0 | +4.3 ps (sign-off, FF); +5.3 ps at FF by the flow | 10_closing_signoff, 4d53ddd |
+| Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | 10_closing_signoff, 4d53ddd |
+| Lane clock insertion to the capture flops | <= 150 ps | 121.7 / 127.3 ps rise, 130.7 / 135.0 ps fall at SS (lane 0 / 1) | lane report, 4d53ddd |
+| Lane capture-flop spread | <= 25 ps | 14.8 / 7.8 ps at SS | lane report, 4d53ddd |
+| Lane window slack at SS, setup / hold | >= 0 | +83.7 / +36.5 ps lane 0, +91.1 / +32.4 ps lane 1 | lane report, 4d53ddd |
+| Lane window slack at FF, setup / hold | >= 0 | +95.9 / +74.8 ps lane 0, +101.3 / +71.8 ps lane 1 | lane report, 4d53ddd |
+| Core clock insertion delay | <= 380 ps | 360.2 ps at SS, 209.5 ps at FF (latest register) | clock report, 4d53ddd |
+| Core clock skew | <= 60 ps | 52.8 ps at SS, 34.9 ps at FF | clock report, 4d53ddd |
+| Control clock against core | edge-aligned | control registers at 349.3 ps, +7.9 ps from the core's mean at SS; sign-off clocks check passes | clock report, 4d53ddd |
+| Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained` in 10_closing_signoff, 4d53ddd |
+| First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule; at most 19.1 from the lane pins in the bench (bound 20), also after long idle periods (`gaps`) | bench `sustained` and `gaps`, 95844ad |
+| Utilization at the floorplan | 63% | 62.9% at RTL freeze, when the outline was frozen; 62.1% in the same outline now | floorplan check, 4d53ddd |
+| Core aspect | 1.2 tall to 1 wide | 1.198 (core 207.36 x 248.40 um, frozen) | floorplan check, 4d53ddd |
+| Die area (locked goal) | at most 53,500 um2 | 53,496 um2 (die 211.68 x 252.72 um) | 10_closing_signoff, 4d53ddd |
+| Routed cells (no taps or fill) | about 85,000 planned (an estimate), at most 170,000 | 76,885 | flow, 4d53ddd |
+| SRAM macros | 24 | 24 | 10_closing_signoff, 4d53ddd |
+| Router violations | 0 | 0; sign-off routing, drc and lvs pass | 10_closing_signoff, 4d53ddd |
+| SLVT share | at most 25% | 0% of the routed cells | SLVT share check, 4d53ddd |
+| Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check, 4d53ddd |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.2% branches | 10_closing_signoff, 4d53ddd |
+| Mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (80%, open, see below); control 18 of 20 in run 09's draw | 10_closing_signoff, 4d53ddd |
+| Idle standard-cell power | at most 15% of full load | 6.2% at TT (0.95 of 15.24 mW), 1.19 mW idle at SS | idle power check, 4d53ddd |
+| Static IR drop | at most 3% per rail | 0.70% on VDD (4.9 mV), 0.74% on VSS (5.21 mV) | 10_closing_signoff, 4d53ddd |
+| Signal layers | M1 to M7 | routed on M1 to M7 | 10_closing_signoff, 4d53ddd |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
+
+## Closed and open
+
+Closed: the root clock gates bring idle power to 6.2% of full load (run
+08 and run 10, against 56.1% in run 07); every timing, clock, port skew,
+electrical, crossing, structure, layout, DRC, LVS, grid, IR, power,
+equivalence and gate-level check of the sign-off command passes in both
+modes at SS, TT and FF (run 10); the ECO stage runs after routing in every
+build and finds nothing to fix; the hand-off views are built and read back
+within 5 ps (`make check-handoff`); `runs/signoff.csv` holds run 10's
+figures.
+
+Open:
+
+- Mutants: 24 of 30 caught against 85%. Four survivors only hold a clock
+  gate or a memory chip enable open, which changes power and nothing at
+  the ports, so no testbench can catch them; the idle power check stands
+  in for them. The lane arbiter's turn after an idle cycle is an order the
+  interface specification leaves free, and one counter's saturation value
+  needs 65,536 drops, beyond the bench's time. `signoff/pending` gives the
+  row.
+- Run 10 was made in the working build, not from a clean checkout; the
+  clean-checkout run of this design (run 09) was of the layout before the
+  clock fix. Release 1.0 (`make signoff` from a clean checkout, then
+  `signoff run signoff/ufr.toml --release`) has not been run.
+- The figures of `doc/integration.rst` are those of the b02652a layout
+  (run 09), not yet of 4d53ddd.
+
 
 ## RTL freeze
 
@@ -92,21 +122,10 @@ content of their inputs changes.
 | `tb/` | Self-checking testbench, reference model, and the project's models of the memories and the clock gate cell |
 | `model/` | Murphi models of the frame protocol and the counter pipeline |
 | `constraints/` | One SDC for each mode (`func`, `shift`) and the layout flow's SDC |
-| `flow/` | Layout stages: floorplan, power grid, scan swap, placement with scan stitching, clock trees, routing, final views, GDS merge, picture |
+| `flow/` | Layout stages: floorplan, power grid, scan swap, placement with scan stitching, clock trees with the root gates, routing, the ECO stage, final views, hand-off constraints, GDS merge, picture |
 | `checks/` | Floorplan and scan check, and the project's own measurements (lane and clock reports, idle power, SLVT share, utilization) |
 | `tools/` | Tool commands, synthesis script and tool notes |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Plan, interface specification, design review, protocol models, integration notes for the chip |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project's own checks must fail on |
-
-## Open items
-
-- The whole sign-off of commit f2d6256 is recorded in
-  `runs/06_first_signoff.rst`; the checks it failed are listed in
-  `signoff/pending`.
-- Idle power misses its limit by far (56.1% of full load against 15%):
-  the clock trees above the clock gates and the ungated memory input
-  registers keep running in idle.
-- Gate-level runs of reset_core failed from one random start; the bench's
-  reset wait is corrected, and the gate-level runs are not repeated yet.
