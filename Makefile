@@ -80,7 +80,7 @@ route-signoff: $(BUILD)/pnr/final.def
 picture: $(BUILD)/pnr/final.def
 	PICTURE_DEF=$(BUILD)/pnr/final.def QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl 2>&1 | tail -2
-	convert $(BUILD)/pnr/final.png -resize 420x -colors 64 doc/layout.png
+	convert $(BUILD)/pnr/final.png -resize 420x -colors 64 -strip doc/layout.png
 
 # Hand-off to the chip
 

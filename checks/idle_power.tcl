@@ -191,8 +191,8 @@ foreach kind {above gate below} {
   }
 }
 foreach item [lsort -real -decreasing -index {1 1} [lmap {unit item} $units {list $unit $item}]] {
-  lassign $item unit figures
-  puts [format "idle at %s: clocked registers in %-16s %6d %8.3f mW" $corner $unit {*}$figures]
+  lassign $item unit unit_load
+  puts [format "idle at %s: clocked registers in %-16s %6d %8.3f mW" $corner $unit {*}$unit_load]
 }
 foreach item [lrange [lsort -real -decreasing -index 0 $highest] 0 4] {
   puts [format "idle at %s: highest %8.4f mW %s" $corner {*}$item]
