@@ -542,6 +542,15 @@ follows.
 
    * - Requests
      - Outcome
+   * - Words of both lanes waiting in the same core cycle
+     - The core takes one word a cycle. The lane that did not have the
+       last turn goes first. A cycle in which neither lane has a word
+       (or a lane reset's aborts) is no turn and leaves this unchanged,
+       so after an idle spell the lane served last before it waits. Of
+       two equally long frames whose words reach both lanes' pins on the
+       same lane clock edges, the frame of the lane that goes first
+       completes one cycle earlier and, with the stream idle, is sent
+       first.
    * - Bank write and drain read of the same bank
      - The write goes first, and the read waits one cycle (two where a
        frame writes two words in a row). The drain reads only words of

@@ -11,6 +11,9 @@ module ufr_tb;
   realtime     core_low = 0.355;
   realtime     lane_half[2] = '{0.8, 0.8};
   realtime     lane_offset[2] = '{0.2371, 0.5913};
+  realtime     lane_shift[2] = '{0.0, 0.0};
+  realtime     lane_rise[2] = '{0.0, 0.0};
+  bit          lane_locked[2] = '{0, 0};
   bit          clocks_go = 0;
   realtime     core_edge = 0;
   logic        clk_core = 0;
@@ -129,13 +132,32 @@ module ufr_tb;
   end
 
   // Run lane clocks from their own phases
+  // A lane_shift set by a test stretches the half period that starts at the lane's next edge, once.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_clock
     initial begin
+      realtime span;
       wait (clocks_go);
       #(lane_offset[lane]);
       forever begin
+
+        // Follow the core clock edge for edge while locked
+        // The delays match the core clock's own, so both clocks change in one time step and no edge is awaited.
+        if (lane_locked[lane]) begin
+          @(posedge clk_core);
+          while (lane_locked[lane]) begin
+            lane_clk[lane] = 1;
+            lane_rise[lane] = $realtime;
+            #(core_high);
+            lane_clk[lane] = 0;
+            #(core_low);
+          end
+        end
+
         lane_clk[lane] = ~lane_clk[lane];
-        #(lane_half[lane]);
+        if (lane_clk[lane]) lane_rise[lane] = $realtime;
+        span = lane_half[lane] + lane_shift[lane];
+        lane_shift[lane] = 0;
+        #(span);
       end
     end
   end
@@ -161,6 +183,7 @@ module ufr_tb;
   lane_word_t lane_raw[2][$];
   bit         schedule_on[2] = '{0, 0};
   bit         lane_intake[2] = '{1, 1};
+  bit         lane_direct[2] = '{0, 0};
   bit         lane_garbage = 1;
   bit         schedule_cyclic = 0;
   int         gap_percent = 0;
@@ -266,6 +289,18 @@ module ufr_tb;
         #(lane_half[lane] / 2);
         word = next_word(lane);
         lane_pins[lane] = word[71:36];
+
+        // Drive from delays alone during a flood
+        // This skips the waits on clock edges, so each word is done a quarter lane period late. Change lane_half only
+        // while lane_direct is low.
+        while (lane_direct[lane]) begin
+          #(lane_locked[lane] ? core_low : lane_half[lane]);
+          lane_pins[lane] = word[35:0];
+          #(lane_locked[lane] ? core_high : lane_half[lane]);
+          lane_word_done(lane, word);
+          word = next_word(lane);
+          lane_pins[lane] = word[71:36];
+        end
       end
     end
   end
@@ -384,6 +419,16 @@ module ufr_tb;
       stream_sample(ready);
       pb_ready <= ready;
       if (!ready) model.last_ready_low = $realtime;
+    end
+  end
+
+  // Record the port of each first beat taken
+  bit start_watch = 0;
+  int start_ports[$];
+
+  always @(posedge clk_core) begin
+    if (start_watch && pb_valid_o === 1'b1 && pb_ready === 1'b1 && pb_sop_o === 1'b1) begin
+      start_ports.push_back(int'(pb_port_o));
     end
   end
 
@@ -2165,12 +2210,69 @@ module ufr_tb;
     end
   endfunction
 
+  // Put lane 1's edges on lane 0's and return how far lane 1 was moved
+  // The shift is set just after a lane 1 rising edge, so it stretches the low half that follows.
+  task automatic align_lanes(output realtime lag);
+    realtime rise;
+    @(posedge lane_clk[0]);
+    rise = $realtime;
+    @(posedge lane_clk[1]);
+    lag = $realtime - rise;
+    lane_shift[1] = 2 * lane_half[1] - lag;
+    repeat (3) @(posedge lane_clk[0]);
+    #(0.01);
+    if (lane_rise[0] != lane_rise[1] || lane_clk[0] !== lane_clk[1]) begin
+      model.error($sformatf("gaps: lane clocks not aligned, rising edges at %.3f and %.3f ns", lane_rise[0],
+                            lane_rise[1]));
+    end
+  endtask
+
+  // Check which lane goes first after an idle spell
+  // A lone frame on one lane gives that lane the last turn. Two frames of equal length then leave both lanes'
+  // pins on the same edges, and the frame of the other lane must be sent first.
+  task automatic lane_turn(int alone_port, int first_port);
+    int         second_port;
+    lane_word_t word;
+    lane_word_t pair[2][$];
+    second_port = (first_port < 4) ? first_port + 4 : first_port - 4;
+
+    // Send the lone frame and let the core idle
+    void'(sources[alone_port].add_frame(64, llid_of(alone_port, 1), KIND_UNICAST, 0, 1));
+    wait_quiet();
+
+    // Queue the pair on both lanes in the same lane cycle
+    void'(sources[first_port].add_frame(100, llid_of(first_port, 2), KIND_UNICAST, 0, 1));
+    void'(sources[second_port].add_frame(100, llid_of(second_port, 2), KIND_UNICAST, 0, 1));
+    while (sources[first_port].take(word)) pair[first_port / 4].push_back(word);
+    while (sources[second_port].take(word)) pair[second_port / 4].push_back(word);
+    if (pair[0].size() != pair[1].size()) model.error("gaps: the two frames differ in block count");
+    start_ports = {};
+    start_watch = 1;
+    @(posedge lane_clk[0]);
+    lane_raw[0] = pair[0];
+    lane_raw[1] = pair[1];
+    wait_quiet();
+    start_watch = 0;
+
+    // Compare the order of the first beats
+    if (start_ports.size() != 2) begin
+      model.error($sformatf("gaps: %0d first beats after the pair, expected 2", start_ports.size()));
+    end else if (start_ports[0] != first_port || start_ports[1] != second_port) begin
+      model.error($sformatf("gaps: after a lone port %0d frame, port %0d was sent before port %0d", alone_port,
+                            start_ports[0], start_ports[1]));
+    end else begin
+      $display("gaps: after a lone port %0d frame, the pair went out as port %0d, then port %0d, at %0.0f ns",
+               alone_port, start_ports[0], start_ports[1], $realtime);
+    end
+  endtask
+
   // Send bursts on both lanes with idle gaps between them
   // Both lanes run at 1.45 ns, so that together they fill nearly every core cycle. A gap of g cycles leaves out
   // ceil(g / 2) words of lane 0 and floor(g / 2) words of lane 1 from the same lane cycles, so that the lane FIFOs
   // are both empty for about g cycles. The crossings can move each gap's ends by a cycle.
   task automatic test_gaps();
     int gap_lengths[7] = '{1, 2, 3, 5, 8, 17, 120};
+    realtime lag;
     mpcp_base = 32'hFFFF_F000;
     start_up();
     configure(8'hFF);
@@ -2243,6 +2345,12 @@ module ufr_tb;
                  idle + 200, model.latency_last);
       end
     end
+
+    // Run both lanes on the same edges for the lane turns, then move lane 1 back
+    align_lanes(lag);
+    lane_turn(4, 0);
+    lane_turn(0, 4);
+    lane_shift[1] = lag;
     final_checks();
   endtask
 
@@ -2273,6 +2381,11 @@ module ufr_tb;
     int             uncertain;
     string          outcomes;
     int             index;
+    int             rounds;
+    octets_t        octets;
+    ufr_port_source flood;
+    longint         flood_end;
+    logic [31:0]    saturated;
     start_up();
     configure(8'hFF);
     schedule_on[0] = 1;
@@ -2390,6 +2503,8 @@ module ufr_tb;
     // Saturate UNALIGNED_BLOCKS on disabled port 2
     // Lane 0 runs at nearly one word per core cycle to reach 65,535 blocks in about 47 us.
     set_enable(8'h7B);
+    lane_garbage = 0;
+    lane_half[1] = 8.0;
     lane_half[0] = 0.36;
     repeat_word[0] = marker_word();
     repeat_word[0].codeword_start = 0;
@@ -2399,9 +2514,87 @@ module ufr_tb;
     while (repeat_left[0] > 0) @(posedge clk_core);
     repeat (60) @(posedge clk_core);
     lane_half[0] = 0.8;
+    lane_half[1] = 0.8;
+    lane_garbage = 1;
     read_port_counters(2, "counters: saturated");
     read_port_counters(2, "counters: after the saturated read");
     $display("counters: UNALIGNED_BLOCKS held at 65,535 and cleared by its read at %0.0f ns", $realtime);
+
+    // Fill the queue of port 5 behind a held stream
+    wait_quiet();
+    model.settle();
+    read_port_counters(5, "counters: before the queue-full flood");
+    stall_begin();
+    source = sources[5];
+    value = '0;
+    rounds = 0;
+    while (value < DESC_ENTRIES && rounds < 40) begin
+      model.queue_override[5] = 0;
+      void'(source.add_frame(64, llid_of(5, rounds % 4), KIND_UNICAST, 0, 0));
+      source.add_idle(1);
+      wait_sent(5);
+      reg_read(port_register(5, REG_QUEUE_LEVEL), value);
+      rounds++;
+    end
+    if (value != DESC_ENTRIES) model.error($sformatf("counters: QUEUE_LEVEL of port 5 is %0d after %0d frames", value, rounds));
+    source.end_burst();
+    wait_sent(5);
+
+    // Build ten codewords of minimum frames
+    octets = build_frame(MIN_LENGTH, 5, 0, KIND_UNICAST, 0);
+    flood = new(5);
+    for (int frame = 0; frame < CODEWORD_BLOCKS; frame++) begin
+      flood.add_start(llid_of(5, 0));
+      for (int block = 0; block < MIN_LENGTH / 8; block++) flood.add_data(octets, 8 * block);
+      flood.add_terminate(octets);
+    end
+
+    // Flood port 5 with frames that the full queue drops
+    // The model sees none of these words, and the last one ends the burst, so that the port is unaligned again as the
+    // model left it. A counter that wraps or saturates below 0xFFFF reads another value after the 21 extra drops.
+    // Lane 1 then follows the core clock at one word a cycle, and lane 0 runs ten times slower with zero idle words,
+    // because it carries nothing here.
+    rounds = 2428;
+    lane_intake[1] = 0;
+    monitor_on = 0;
+    lane_garbage = 0;
+    lane_half[0] = 8.0;
+    lane_half[1] = 0.36;
+    flood_end = lane_words[1] + rounds * flood.blocks.size() + 1;
+    $display("counters: %0d minimum frames to port 5 behind a full queue from %0.0f ns", rounds * CODEWORD_BLOCKS,
+             $realtime);
+    for (int round = 0; round < rounds; round++) begin
+      foreach (flood.blocks[block]) lane_raw[1].push_back(flood.blocks[block]);
+    end
+    lane_raw[1].push_back(marker_word());
+    lane_raw[1][$].port = 2'd1;
+    lane_raw[1][$].burst_end = 1;
+    lane_locked[1] = 1;
+    repeat (4) @(posedge lane_clk[1]);
+    lane_direct[1] = 1;
+    while (lane_words[1] < flood_end) #(50.0);
+    lane_direct[1] = 0;
+    #(10.0);
+    lane_locked[1] = 0;
+    repeat (2 * PIPE_CYCLES) @(posedge clk_core);
+    lane_half[0] = 0.8;
+    lane_half[1] = 0.8;
+    lane_garbage = 1;
+    lane_intake[1] = 1;
+    monitor_on = 1;
+    model.irq_must[IRQ_DROP] = 1;
+
+    // Read the saturated counter twice
+    reg_read(port_register(5, 12'(4 * CNT_QUEUE_FULL)), saturated);
+    reg_read(port_register(5, 12'(4 * CNT_QUEUE_FULL)), value);
+    $display("counters: port 5 DROP_QUEUE_FULL read %08h, then %08h after the read that cleared it", saturated, value);
+    if (saturated !== 32'h0000_FFFF) model.error($sformatf("counters: DROP_QUEUE_FULL of port 5 saturated at %08h", saturated));
+    if (value !== 32'h0) model.error($sformatf("counters: DROP_QUEUE_FULL of port 5 reads %08h after its clear", value));
+    read_port_counters(5, "counters: after the queue-full flood");
+    stall_end();
+    wait_quiet();
+    model.settle();
+    $display("counters: frames held in the queue of port 5 delivered at %0.0f ns", $realtime);
 
     // Reset the core with entries and counts in place
     wait_quiet();
@@ -2455,7 +2648,7 @@ module ufr_tb;
     model = new(core_period);
     model.self_test();
     for (int port = 0; port < PORTS; port++) sources[port] = new(port);
-    limit = (test_name == "counters") ? 100000.0 : (test_name == "mix") ? 60000.0 : 30000.0;
+    limit = (test_name == "counters") ? 700000.0 : (test_name == "mix") ? 60000.0 : 30000.0;
     if (test_name == "overflow") begin
       lane_half[0] = 0.5;
       lane_half[1] = 0.5;
