@@ -12,3 +12,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 08_root_gates,a4db58d,route,36.0,0,1.6,0,0,34013,root clock gates; idle 6.6% of full load at TT (1.02 of 15.55 mW); sign-off --only slack electrical clocks structure crossings equiv pass
 09_clean_signoff_run,b02652a,signoff,41.8,0,6.1,0,0,,clean checkout; 26 passed; failed mutants (listed) and clocks port skew 39.6 ps over 35.5 ps
 10_closing_signoff,4d53ddd,signoff,19.9,0,4.3,0,0,,SIGNOFF OPEN: 27 passed; mutants open (listed); idle 6.2% at TT; IR 0.70% VDD 0.74% VSS; --record
+11_lane_turn_mutants,6b65856,mutants,,,,,,,mutant check 25 of 30 (bar 85%) after the lane turn check; control 18 of 20; gatesim 24 of 24; commit lost before it landed (see the record)
+12_release_signoff,f46fb74,signoff,19.9,0,4.3,0,0,,clean checkout of a first release attempt; SIGNOFF OPEN: 27 passed; mutants open 25 of 30; make checks and read-back pass; idle 6.3% at TT; IR 0.70% VDD 0.74% VSS; commit lost before it landed (see the record)
+13_release_run,f46fb74,signoff,19.9,0,4.3,0,0,,--release on the run 12 build: SIGNOFF FAIL; 28 passed; mutants 25 of 30 fail (no open item allowed at a release); record passes; commit lost before it landed (see the record)
+14_saturation_trial,a596a79,bench,,,,,,,trial flood step catches the counter saturation mutant but takes 29 s; bench would reach its 40 s limit; not taken in; commit lost before it landed (see the record)
+15_saturation_mutants,d029682,mutants,,,,,,,counter saturation step in the counters run; mutant check 26 of 30 passes (bar 85%); bench 32.3 s; pending list empty; commit lost before it landed (see the record)
