@@ -10,11 +10,16 @@ routed on M1 to M7, with its supply straps on M7 as pins. The chip routes
 over it on M8 and M9.
 
 What the block does at its ports is specified in the interface
-specification. The block is not signed off yet (see `Open items`_). Every
-figure below is of the routed layout of commit b02652a, which keeps the
+specification. The block is signed off: the whole sign-off of release
+1.0 from a clean checkout gives SIGNOFF PASS (see `Open items`_ for what
+stays open or estimated). Every figure below is of release 1.0, commit
+26e7bc6, as its clean-checkout build made it (run 16 of the run records).
+Its RTL, constraints and layout scripts are those of commit 4d53ddd. It
+keeps the
 outline frozen at RTL freeze and stops the core clock at five root gates in
-idle. `Figures and their sources`_ names the run and the log that each
-figure comes from.
+idle, with the gates held beside the clock pin and the late port registers
+moved to nearer leaves of their branch. `Figures and their sources`_ names
+the run and the log that each figure comes from.
 
 Views
 -----
@@ -181,24 +186,24 @@ counted positive:
      - FF
      - Bounds
    * - ``clk_core`` to ``clk_ctrl``, setup slack
-     - 116.7 ps
-     - 415.0 ps
+     - 146.2 ps
+     - 419.9 ps
      - ``clk_ctrl_i`` early
    * - ``clk_core`` to ``clk_ctrl``, hold slack
-     - 55.3 ps
-     - 13.5 ps
+     - 57.3 ps
+     - 20.2 ps
      - ``clk_ctrl_i`` late
    * - ``clk_ctrl`` to ``clk_core``, setup slack
-     - 53.7 ps
-     - 367.9 ps
+     - 71.2 ps
+     - 373.5 ps
      - ``clk_ctrl_i`` late
    * - ``clk_ctrl`` to ``clk_core``, hold slack
-     - 77.3 ps
-     - 34.8 ps
+     - 82.5 ps
+     - 30.7 ps
      - ``clk_ctrl_i`` early
 
-So ``clk_ctrl_i`` may lag ``clk_core_i`` by at most 13 ps and lead it by at
-most 34 ps at the pins, both set by hold at FF, on top of the block's own
+So ``clk_ctrl_i`` may lag ``clk_core_i`` by at most 20 ps and lead it by at
+most 30 ps at the pins, both set by hold at FF, on top of the block's own
 uncertainty.
 
 Each lane clock is forwarded with its 36 data pins and is center-aligned
@@ -217,18 +222,18 @@ then leave this margin in the window:
      - Setup at FF
      - Hold at FF
    * - Lane 0
-     - 80.3 ps
-     - 46.7 ps
-     - 96.3 ps
-     - 79.6 ps
+     - 83.7 ps
+     - 36.5 ps
+     - 95.9 ps
+     - 74.8 ps
    * - Lane 1
-     - 83.0 ps
-     - 39.1 ps
-     - 98.3 ps
-     - 74.4 ps
+     - 91.1 ps
+     - 32.4 ps
+     - 101.3 ps
+     - 71.8 ps
 
-The lane trees reach their 72 capture flops in at most 128.1 ps at SS, with
-at most 7.7 ps of spread between them (``lane_report_SS.txt``).
+The lane trees reach their 72 capture flops in at most 135.0 ps at SS, with
+at most 14.8 ps of spread between them (``lane_report_SS.txt``).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -249,36 +254,39 @@ the clock pin (rising edge, zero input transition, nominal delays):
      - FF min
      - FF max
    * - ``clk_core_i``
-     - 252.3 ps
-     - 366.5 ps
-     - 190.4 ps
-     - 272.5 ps
-     - 152.9 ps
-     - 219.9 ps
+     - 276.6 ps
+     - 362.4 ps
+     - 202.9 ps
+     - 274.3 ps
+     - 159.2 ps
+     - 224.5 ps
    * - ``clk_ctrl_i``
-     - 319.7 ps
-     - 327.9 ps
+     - 319.6 ps
+     - 327.7 ps
      - 236.5 ps
-     - 242.3 ps
-     - 187.1 ps
+     - 242.1 ps
+     - 187.0 ps
      - 191.3 ps
    * - ``lane0_clk_i``
-     - 85.2 ps
-     - 142.8 ps
-     - 64.5 ps
-     - 105.8 ps
-     - 52.4 ps
-     - 84.6 ps
+     - 87.3 ps
+     - 138.8 ps
+     - 64.9 ps
+     - 102.8 ps
+     - 52.0 ps
+     - 82.7 ps
    * - ``lane1_clk_i``
-     - 89.2 ps
-     - 147.2 ps
-     - 67.1 ps
-     - 109.8 ps
-     - 54.5 ps
-     - 88.6 ps
+     - 95.3 ps
+     - 149.5 ps
+     - 70.7 ps
+     - 110.7 ps
+     - 56.9 ps
+     - 88.8 ps
 
 The core figures include the trunk, the root gates and the group trees
-behind them (see `Root clock gates`_). The lane clocks need no balancing
+behind them (see `Root clock gates`_). Timed at the registers themselves
+with the layout's parasitics, the core tree reaches its latest register in
+360.2 ps with 52.8 ps of skew at SS (209.5 ps and 34.9 ps at FF), within
+the specification's 380 ps and 60 ps. The lane clocks need no balancing
 against the rest of the chip, because their data are timed against the lane
 clock at the pin.
 
@@ -289,13 +297,13 @@ The core clock is stopped in idle at five root clock gates, one for each
 group of registers that can stop together: the pipeline, the descriptor
 queues, the frame banks, the drain with the LLID tables and counter banks,
 and the register file. ``clk_core_i`` drives one buffer and loads your tree
-with about 14 fF (the pin capacitance of the timing views). The trunk
-behind that buffer feeds the five gates and the few registers that stay on
-the free clock. A gate opens at least one cycle
-before its group must take data and closes four cycles after its last wake
-term falls, so the block's latency and throughput are those of a free
-clock. Nothing changes at the ports, and the block needs no signal from
-you for this.
+with about 2 fF (1.77 fF at SS to 2.00 fF at FF, the pin capacitance of the
+timing views). The trunk behind that buffer feeds the five gates, which
+stand beside the pin, and the few registers that stay on the free clock. A
+gate opens at least one cycle before its group must take data and closes
+four cycles after its last wake term falls, so the block's latency and
+throughput are those of a free clock. Nothing changes at the ports, and
+the block needs no signal from you for this.
 
 Keep ``clk_core_i`` running in idle as before. With the lane clocks
 running and no blocks arriving, the block then draws the idle figures of
@@ -420,26 +428,26 @@ from the clock edge at the input of the clock pin's driving cell:
      - FF early
      - FF late
    * - ``clk_core``
-     - 294.2 ps
-     - 344.7 ps
-     - 214.5 ps
-     - 249.0 ps
-     - 168.0 ps
-     - 196.7 ps
+     - 292.4 ps
+     - 340.8 ps
+     - 215.1 ps
+     - 249.2 ps
+     - 170.9 ps
+     - 197.4 ps
    * - ``clk_ctrl``
-     - 308.8 ps
-     - 349.0 ps
-     - 228.4 ps
-     - 257.6 ps
-     - 180.5 ps
+     - 308.5 ps
+     - 348.7 ps
+     - 228.3 ps
+     - 257.5 ps
+     - 180.4 ps
      - 203.0 ps
    * - ``clk_scan``
-     - 124.8 ps
-     - 148.2 ps
-     - 92.5 ps
-     - 108.9 ps
-     - 73.9 ps
-     - 86.4 ps
+     - 131.9 ps
+     - 157.0 ps
+     - 96.4 ps
+     - 114.1 ps
+     - 76.3 ps
+     - 89.5 ps
 
 The block meets its budgets with this slack, from its own timing of the
 routed layout:
@@ -454,19 +462,19 @@ routed layout:
      - Setup at FF
      - Hold at FF
    * - ``pb_ready_i`` in
-     - 53.7 ps
-     - 36.8 ps
-     - 195.3 ps
-     - 26.0 ps
+     - 19.6 ps
+     - 61.6 ps
+     - 185.7 ps
+     - 28.2 ps
    * - ``mpcp_time_i`` in
-     - 129.9 ps
-     - 53.9 ps
-     - 271.8 ps
-     - 14.5 ps
+     - 137.3 ps
+     - 34.8 ps
+     - 274.9 ps
+     - 8.6 ps
 
-Clock-to-output from the edge at the clock pin's driving cell is 408.3 to
-611.7 ps at SS and 223.7 to 315.9 ps at FF on ``pb_*_o``, and 424.9 to
-567.5 ps at SS and 236.6 to 301.7 ps at FF on ``s_axil_*_o``.
+Clock-to-output from the edge at the clock pin's driving cell is 411.9 to
+581.2 ps at SS and 231.2 to 314.3 ps at FF on ``pb_*_o``, and 425.4 to
+567.7 ps at SS and 237.0 to 302.5 ps at FF on ``s_axil_*_o``.
 
 Power grid
 ----------
@@ -482,10 +490,11 @@ pitch of your M8 straps sets how far the current runs along M7.
 With ideal supplies on those straps and the memories at their stated
 power (3.0 mW for a frame bank, 1.8 mW for an LLID table and 1.2 mW for a
 counter bank), the block's own static drop on the full-load workload at TT
-is 0.624% on ``VDD`` (4.37 mV) and 0.602% on ``VSS`` (4.21 mV), both worst
-at about x 175.8, y 86.0 um. The limit is 3% per rail for the chip and the
-block together, because the two drops add, so your grid down to the M7
-straps may drop at most 2.37% on ``VDD`` and 2.39% on ``VSS``. The drop
+is 0.700% on ``VDD`` (4.90 mV) and 0.744% on ``VSS`` (5.21 mV), both worst
+at about x 108.3, y 250.3 um, at the north end of the straps beside the
+core clock pin. The limit is 3% per rail for the chip and the block
+together, because the two drops add, so your grid down to the M7 straps
+may drop at most 2.29% on ``VDD`` and 2.25% on ``VSS``. The drop
 rests on the memories' stated power and is an estimate.
 
 Power
@@ -500,23 +509,23 @@ Power
      - Cells at SS
      - Memories
    * - Full load (both lanes at their peak rate)
-     - 15.02 mW
-     - 12.39 mW
-     - 65.74 mW
+     - 15.17 mW
+     - 12.51 mW
+     - 65.70 mW
    * - Idle (lane clocks running, no blocks)
-     - 0.98 mW
-     - 1.22 mW
+     - 0.95 mW
+     - 1.19 mW
      - 3.15 mW
 
-Idle cell power is 6.5% of full load at TT (9.9% at SS), within the limit
+Idle cell power is 6.3% of full load at TT (9.5% at SS), within the limit
 of 15%. In idle the root gates stop the clocks of 23,234 of the block's
 24,797 registers and of all 24 memories. What still toggles is the core
-trunk up to the root gates (26 clock cells, 0.24 mW at TT), the control and
+trunk up to the root gates (21 clock cells, 0.21 mW at TT), the control and
 lane trees, and the registers on the free clocks (the AXI4-Lite engine, the
 lane capture flops and FIFOs, the lane arbiter, the reset synchronizers and
 the gates' enables).
 
-The sign-off command puts the whole block at 128.8 mW at TT on the same
+The sign-off command puts the whole block at 129.0 mW at TT on the same
 full-load workload, 115.5 mW of it in the memories and 3.1 mW of it
 leakage. The memory figures rest on the memories' typical-only model and
 stated power, and are estimates.
@@ -600,119 +609,121 @@ a tenth slower and shows the read-back failing on it.
      - FF layout
      - Apart
    * - ``pb_ready_i`` setup slack
-     - 53.9
-     - 53.7
-     - +0.2
-     - 197.1
-     - 195.3
-     - +1.8
+     - 19.6
+     - 19.6
+     - 0.0
+     - 184.6
+     - 185.7
+     - -1.1
    * - ``mpcp_time_i`` setup slack
-     - 134.0
-     - 129.9
-     - +4.0
-     - 274.7
-     - 271.8
-     - +2.9
-   * - ``pb_*_o`` latest clock-to-output
-     - 616.5
-     - 611.7
-     - +4.8
-     - 319.3
-     - 315.9
-     - +3.4
-   * - ``pb_*_o`` earliest clock-to-output
-     - 411.3
-     - 408.3
-     - +3.0
-     - 226.0
-     - 223.7
-     - +2.3
-   * - ``s_axil_*_o`` latest clock-to-output
-     - 567.7
-     - 567.5
+     - 137.5
+     - 137.3
      - +0.2
-     - 301.7
-     - 301.7
+     - 274.9
+     - 274.9
+     - 0.0
+   * - ``pb_*_o`` latest clock-to-output
+     - 581.5
+     - 581.2
+     - +0.3
+     - 314.1
+     - 314.3
+     - -0.2
+   * - ``pb_*_o`` earliest clock-to-output
+     - 411.2
+     - 411.9
+     - -0.7
+     - 230.7
+     - 231.2
+     - -0.6
+   * - ``s_axil_*_o`` latest clock-to-output
+     - 568.1
+     - 567.7
+     - +0.4
+     - 302.5
+     - 302.5
      - 0.0
    * - ``s_axil_*_o`` earliest clock-to-output
-     - 424.2
      - 424.9
-     - -0.7
-     - 235.9
-     - 236.6
+     - 425.4
+     - -0.6
+     - 236.4
+     - 237.0
      - -0.7
    * - Lane 0 window setup slack
-     - 80.5
-     - 80.3
-     - +0.2
-     - 96.5
-     - 96.3
+     - 83.8
+     - 83.7
+     - +0.1
+     - 96.0
+     - 95.9
      - +0.1
    * - Lane 0 window hold slack
-     - 46.4
-     - 46.7
+     - 36.2
+     - 36.5
      - -0.3
-     - 79.4
-     - 79.6
+     - 74.6
+     - 74.8
      - -0.2
    * - Lane 1 window setup slack
-     - 83.4
-     - 83.0
+     - 91.4
+     - 91.1
      - +0.4
-     - 98.6
-     - 98.3
+     - 101.6
+     - 101.3
      - +0.3
    * - Lane 1 window hold slack
-     - 38.6
-     - 39.1
-     - -0.6
-     - 74.0
-     - 74.4
+     - 31.9
+     - 32.4
+     - -0.5
+     - 71.4
+     - 71.8
      - -0.4
    * - ``pb_ready_i`` hold slack (shown only)
-     - 32.5
-     - 36.8
-     - -4.3
-     - 22.8
-     - 26.0
-     - -3.2
+     - 56.2
+     - 61.6
+     - -5.4
+     - 25.5
+     - 28.2
+     - -2.7
    * - ``mpcp_time_i`` hold slack (shown only)
-     - 49.2
-     - 53.9
-     - -4.7
-     - 11.2
-     - 14.5
-     - -3.3
+     - 34.6
+     - 34.8
+     - -0.1
+     - 8.5
+     - 8.6
+     - -0.1
 
-All figures are in ps, and each must agree within 5 ps. Every one does, so
-the check passes, with the latest clock-to-output of ``pb_*_o`` at SS
-closest to the bound (4.8 ps). No output is driven from another output's
-net (``s_axil_awready_o`` has a buffer of its own), so the views time
+All figures are in ps, and each figure above the two hold rows at the
+core inputs must agree within 5 ps. Every one does, so the check passes,
+with the setup slack of ``pb_ready_i`` at FF closest to the bound (1.1 ps
+apart). No output is driven from another output's net
+(``s_axil_awready_o`` has a buffer of its own), so the views time
 ``s_axil_*_o`` as the layout does. The views are pessimistic on hold at
-the core inputs, which the check shows without judging.
+the core inputs, by up to 5.4 ps at ``pb_ready_i`` at SS, which the check
+shows without judging.
 
 Open items
 ----------
 
-- The block is not signed off. The sign-off run of the b02652a layout
-  (run 09) failed on two checks. The mutant check caught 24 of 30 mutants
-  (80%, against 85%), which the sign-off configuration's pending list
-  gives with its cause. The clocks check found ten core port registers
-  clocked up to 39.6 ps after the mean at SS, against 35.5 ps, and the
-  project's clock report gave 387.0 ps insertion and 81.0 ps skew at SS.
-  Commit 4d53ddd holds the root gates at the clock pin and moves late port
-  registers to nearer leaves; its layout gives 360.2 ps and 52.8 ps at SS
-  in the clock report. Its whole sign-off is run 10 in the run records.
-  The figures in this document are still those of b02652a, and will be
-  refreshed from the release run.
-- The views read hold at ``pb_ready_i`` and ``mpcp_time_i`` up to 4.7 ps
-  worse than the block's own timing, and ``pb_*_o`` clock-to-output up to
-  4.8 ps later. Both are pessimistic.
-- In the shift-mode constraints the scan budgets count from a lane-domain
-  register (124.8 ps early and 148.2 ps late at SS), far below the mean
-  scan clock arrival of 309.4 ps at SS that the sign-off command gives for
-  this layout. The cause is not known yet, so time shift mode from the
-  netlist with its SPEF and the block's own shift constraints.
+- Sign-off: the whole sign-off of release 1.0 from a clean checkout
+  gives SIGNOFF PASS, and the release run gives SIGNOFF PASS, 29 checks
+  passed with the record check (see the Release 1.0 section of the
+  project overview). Four mutants of its draw survive; each only keeps a
+  clock gate open or a memory enabled while idle, which changes power
+  and nothing at the block's ports or in its views.
+- The views read hold at ``pb_ready_i`` up to 5.4 ps worse than the
+  block's own timing at SS, which is pessimistic. Every other figure of
+  the read-back agrees within 5 ps.
+- In the shift-mode constraints the scan budgets count from the register
+  that the sign-off command's constraint procedure picks as nearest the
+  mean,
+  ``u_lane1_fifo.u_rd_gray_sync.stage2_q[1]``, a lane-domain register
+  (131.9 ps early and 157.0 ps late at SS). The mean scan clock arrival
+  that the sign-off clocks check gives is 310.4 ps at SS. The sign-off
+  timing of shift mode counts from the same register, so the hand-off
+  constraints agree with it, and the shift paths keep at least 850 ps of
+  setup slack at SS. Time shift mode from the netlist with its SPEF and
+  these constraints.
 - The three memory macros have a typical-only timing view, carry a 10%
   derate, and have no layout in the kit. Their power and the IR drop rest
   on their stated power. Your GDS merge must supply their layout by cell
@@ -721,14 +732,15 @@ Open items
   its constraints, for timing the netlist with its SPEF.
 - For flat timing of the netlist, the block's own constraint files (in
   ``constraints/``) hold the exceptions inside the block that the hand-off
-  constraints leave out. They read the sign-off command's helper, which
-  resolves the budgets in the session.
+  constraints leave out. They source the sign-off command's constraint
+  procedures, which resolve the budgets in the session.
 
 Figures and their sources
 -------------------------
 
-Every figure is of the routed layout of commit b02652a. When the layout is
-rebuilt, refresh each group of figures from the run that the table names.
+Every figure is of release 1.0 (commit 26e7bc6, run 16), built from a
+clean checkout. When the layout is rebuilt, refresh each group of figures
+from the run that the table names.
 
 .. list-table::
    :header-rows: 1
@@ -738,38 +750,38 @@ rebuilt, refresh each group of figures from the run that the table names.
      - Run and commit
      - Where to read them
    * - Pins, supply straps, outline, scan chains
-     - Hand-off run, layout of commit b02652a
+     - Hand-off of run 16
      - ``ufr.lef``, ``ufr_scan_chains.txt``
    * - Insertion delay, clock pin load
-     - Hand-off run, layout of commit b02652a
+     - Hand-off of run 16
      - ``min_clock_tree_path``, ``max_clock_tree_path`` and
        ``capacitance`` of each clock pin in ``ufr_CORNER.lib``
    * - Budgets' arrivals
-     - Hand-off run, layout of commit b02652a
-     - Header of ``ufr_MODE_CORNER.sdc``, and
-       ``build/pnr/handoff_MODE_CORNER.log``
+     - Hand-off of run 16
+     - Header of ``ufr_MODE_CORNER.sdc``, and the "budgets count from"
+       lines of ``build/pnr/handoff_MODE_CORNER.log``
    * - Port slack, clock-to-output, crossing slack, read-back
-     - ``make check-handoff``, layout of commit b02652a
+     - ``make check-handoff`` in run 16
      - ``build/checks/logs/handoff_layout_SS.log`` and ``_FF.log``
        (figures ``handoff_layout_*``), ``handoff_readback_SS.log`` and
        ``_FF.log`` (figures ``handoff_views_*``)
    * - Lane window, lane insertion and spread
-     - Lane report, layout of commit b02652a
+     - Lane report of run 16
      - ``lane_report_SS.txt``, ``lane_report_FF.txt`` (from
        ``build/checks/logs/lane_report_*.log``)
    * - Core insertion and skew against the targets
-     - Clock report, layout of commit b02652a
+     - Clock report of run 16
      - ``build/checks/logs/clock_report_SS.log`` and ``_FF.log``
-   * - Idle and full-load cell power, memory power of the check
-     - Idle power check, layout of commit b02652a
+   * - Idle and full-load cell power, registers stopped in idle, memory
+       power of the check
+     - Idle power check of run 16
      - ``idle_power_TT.txt``, ``idle_power_SS.txt`` (from
        ``build/checks/logs/idle_power_*.log``)
-   * - IR drop, total power, leakage, sign-off verdict
-     - Sign-off run of the layout of commit b02652a
+   * - IR drop per rail, total power, macro power, leakage, sign-off
+       verdict
+     - Sign-off command in run 16
      - ``report.json`` of the sign-off run, checks ``ir``, ``power``,
        ``clocks`` and ``mutants``
 
-The manifest names commit d8d49af for the views and constraints and
-commit 67bc438 for the lane and idle power reports, the checkouts at which
-``make handoff`` and ``make checks`` gathered them. Neither commit changed
-a layout input after b02652a.
+The manifest names commit 26e7bc6 for every file, with no file of the
+checkout changed by the build.

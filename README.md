@@ -9,15 +9,19 @@ on a 128-bit valid/ready interface. It is one flat block in ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of commit 4d53ddd with its M4 and M5
-wiring, drawn by `make picture` (flow/picture.tcl, reduced for this page):
-frame banks on the south edge, LLID tables and counter banks in the
-north-east, lane pins on the west edge, stream pins on the east edge.
+The picture is the routed layout of release 1.0 (commit 26e7bc6, whose
+RTL, constraints and layout scripts are those of commit 4d53ddd) with its
+M4 and M5 wiring, drawn by `make picture` (flow/picture.tcl, reduced for
+this page): frame banks on the south edge, LLID tables and counter banks
+in the north-east, lane pins on the west edge, stream pins on the east
+edge.
 
-**Status: not signed off.** The whole sign-off of the routed layout
-(run 10, commit 4d53ddd) gives SIGNOFF OPEN: 27 checks pass, and the mutant check, which caught 24 of 30, stands open in `signoff/pending` with its cause. The project's own measurements (`make checks`) and the hand-off read-back pass on the same layout.
-Release 1.0 has not been made, because the release run requires nothing
-open. What is closed and what is open is listed below.
+**Status: signed off.** Release 1.0 is commit 26e7bc6. `make signoff`
+from a clean checkout of it (run 16) gives SIGNOFF PASS: 28 checks pass
+and none is open, and the project's own measurements (`make checks`) and
+the hand-off read-back pass. The release run on that build (run 17,
+`--release`) gives SIGNOFF PASS, 29 checks passed with the record check.
+What is closed, what is open and what stays an estimate is listed below.
 
 ## Targets
 
@@ -28,62 +32,84 @@ project's own measurements (`make checks`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | 709 ps, slack >= 0 | +19.9 ps (sign-off, func SS, pb_ready_i to the stream register); +21.1 ps at SS by the flow | 10_closing_signoff, 4d53ddd |
-| Hold, both modes, every corner | slack >= 0 | +4.3 ps (sign-off, FF); +5.3 ps at FF by the flow | 10_closing_signoff, 4d53ddd |
-| Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | 10_closing_signoff, 4d53ddd |
-| Lane clock insertion to the capture flops | <= 150 ps | 121.7 / 127.3 ps rise, 130.7 / 135.0 ps fall at SS (lane 0 / 1) | lane report, 4d53ddd |
-| Lane capture-flop spread | <= 25 ps | 14.8 / 7.8 ps at SS | lane report, 4d53ddd |
-| Lane window slack at SS, setup / hold | >= 0 | +83.7 / +36.5 ps lane 0, +91.1 / +32.4 ps lane 1 | lane report, 4d53ddd |
-| Lane window slack at FF, setup / hold | >= 0 | +95.9 / +74.8 ps lane 0, +101.3 / +71.8 ps lane 1 | lane report, 4d53ddd |
-| Core clock insertion delay | <= 380 ps | 360.2 ps at SS, 209.5 ps at FF (latest register) | clock report, 4d53ddd |
-| Core clock skew | <= 60 ps | 52.8 ps at SS, 34.9 ps at FF | clock report, 4d53ddd |
-| Control clock against core | edge-aligned | control registers at 349.3 ps, +7.9 ps from the core's mean at SS; sign-off clocks check passes | clock report, 4d53ddd |
-| Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained` in 10_closing_signoff, 4d53ddd |
-| First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule; at most 19.1 from the lane pins in the bench (bound 20), also after long idle periods (`gaps`) | bench `sustained` and `gaps`, 95844ad |
-| Utilization at the floorplan | 63% | 62.9% at RTL freeze, when the outline was frozen; 62.1% in the same outline now | floorplan check, 4d53ddd |
-| Core aspect | 1.2 tall to 1 wide | 1.198 (core 207.36 x 248.40 um, frozen) | floorplan check, 4d53ddd |
-| Die area (locked goal) | at most 53,500 um2 | 53,496 um2 (die 211.68 x 252.72 um) | 10_closing_signoff, 4d53ddd |
-| Routed cells (no taps or fill) | about 85,000 planned (an estimate), at most 170,000 | 76,885 | flow, 4d53ddd |
-| SRAM macros | 24 | 24 | 10_closing_signoff, 4d53ddd |
-| Router violations | 0 | 0; sign-off routing, drc and lvs pass | 10_closing_signoff, 4d53ddd |
-| SLVT share | at most 25% | 0% of the routed cells | SLVT share check, 4d53ddd |
-| Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check, 4d53ddd |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.2% branches | 10_closing_signoff, 4d53ddd |
-| Mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (80%, open, see below); control 18 of 20 in run 09's draw | 10_closing_signoff, 4d53ddd |
-| Idle standard-cell power | at most 15% of full load | 6.2% at TT (0.95 of 15.24 mW), 1.19 mW idle at SS | idle power check, 4d53ddd |
-| Static IR drop | at most 3% per rail | 0.70% on VDD (4.9 mV), 0.74% on VSS (5.21 mV) | 10_closing_signoff, 4d53ddd |
-| Signal layers | M1 to M7 | routed on M1 to M7 | 10_closing_signoff, 4d53ddd |
+| Setup, both modes, every corner | 709 ps, slack >= 0 | +19.9 ps (sign-off, func SS, pb_ready_i to the stream register); +21.1 ps at SS by the flow | 16_release_signoff, 26e7bc6 |
+| Hold, both modes, every corner | slack >= 0 | +4.3 ps (sign-off, FF); +5.3 ps at FF by the flow | 16_release_signoff, 26e7bc6 |
+| Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | 16_release_signoff, 26e7bc6 |
+| Lane clock insertion to the capture flops | <= 150 ps | 121.7 / 127.3 ps rise, 130.7 / 135.0 ps fall at SS (lane 0 / 1) | lane report in 16_release_signoff, 26e7bc6 |
+| Lane capture-flop spread | <= 25 ps | 14.8 / 7.8 ps at SS | lane report in 16_release_signoff, 26e7bc6 |
+| Lane window slack at SS, setup / hold | >= 0 | +83.7 / +36.5 ps lane 0, +91.1 / +32.4 ps lane 1 | lane report in 16_release_signoff, 26e7bc6 |
+| Lane window slack at FF, setup / hold | >= 0 | +95.9 / +74.8 ps lane 0, +101.3 / +71.8 ps lane 1 | lane report in 16_release_signoff, 26e7bc6 |
+| Core clock insertion delay | <= 380 ps | 360.2 ps at SS, 209.5 ps at FF (latest register) | clock report in 16_release_signoff, 26e7bc6 |
+| Core clock skew | <= 60 ps | 52.8 ps at SS, 34.9 ps at FF | clock report in 16_release_signoff, 26e7bc6 |
+| Control clock against core | edge-aligned | control registers at 349.3 ps, +7.9 ps from the core's mean at SS; sign-off clocks check passes | clock report in 16_release_signoff, 26e7bc6 |
+| Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained` in 16_release_signoff, 26e7bc6 |
+| First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule; at most 19.1 from the lane pins in the bench (bound 20), also after long idle periods (`gaps`) | bench `sustained` and `gaps` in 16_release_signoff, 26e7bc6 |
+| Utilization at the floorplan | 63% | 62.9% at RTL freeze, when the outline was frozen; 62.1% in the same outline now | floorplan check in 16_release_signoff, 26e7bc6 |
+| Core aspect | 1.2 tall to 1 wide | 1.198 (core 207.36 x 248.40 um, frozen) | floorplan check in 16_release_signoff, 26e7bc6 |
+| Die area (locked goal) | at most 53,500 um2 | 53,496 um2 (die 211.68 x 252.72 um) | 16_release_signoff, 26e7bc6 |
+| Routed cells (no taps or fill) | about 85,000 planned (an estimate), at most 170,000 | 76,885 | flow in 16_release_signoff, 26e7bc6 |
+| SRAM macros | 24 | 24 | 16_release_signoff, 26e7bc6 |
+| Router violations | 0 | 0; sign-off routing, drc and lvs pass | 16_release_signoff, 26e7bc6 |
+| SLVT share | at most 25% | 0% of the routed cells | SLVT share check in 16_release_signoff, 26e7bc6 |
+| Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check in 16_release_signoff, 26e7bc6 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.2% branches | 16_release_signoff, 26e7bc6 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 18 of 20 (90%) | 16_release_signoff, 26e7bc6 |
+| Idle standard-cell power | at most 15% of full load | 6.3% at TT (0.95 of 15.17 mW); 9.5% at SS (1.19 of 12.51 mW) | idle power check in 16_release_signoff, 26e7bc6 |
+| Static IR drop | at most 3% per rail | 0.70% on VDD (4.9 mV), 0.74% on VSS (5.21 mV) | 16_release_signoff, 26e7bc6 |
+| Signal layers | M1 to M7 | routed on M1 to M7 | 16_release_signoff, 26e7bc6 |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
 
 ## Closed and open
 
-Closed: the root clock gates bring idle power to 6.2% of full load (run
-08 and run 10, against 56.1% in run 07); every timing, clock, port skew,
-electrical, crossing, structure, layout, DRC, LVS, grid, IR, power,
-equivalence and gate-level check of the sign-off command passes in both
-modes at SS, TT and FF (run 10); the ECO stage runs after routing in every
-build and finds nothing to fix; the hand-off views are built and read back
-within 5 ps (`make check-handoff`); `runs/signoff.csv` holds run 10's
-figures.
+Closed: the root clock gates bring idle power to 6.3% of full load at TT
+(run 16, against 56.1% in run 07); every check of the sign-off command
+passes in both modes at SS, TT and FF from a clean checkout (run 16),
+the mutant check included, after the bench gained the lane turn check
+(run 11) and the counter saturation step (run 15); the ECO stage runs
+after routing in every build and finds nothing to fix; the hand-off views
+are built and read back within 5 ps (`make check-handoff`); the
+integration notes (`doc/integration.rst`) give the release layout's
+figures; `runs/signoff.csv` holds the recorded figures, which run 16
+left unchanged.
 
-Open:
+Open, and known weaknesses:
 
-- Mutants: 24 of 30 caught against 85%. Four survivors only hold a clock
-  gate or a memory chip enable open, which changes power and nothing at
-  the ports, so no testbench can catch them; the idle power check stands
-  in for them. The lane arbiter's turn after an idle cycle is an order the
-  interface specification leaves free, and one counter's saturation value
-  needs 65,536 drops, beyond the bench's time. `signoff/pending` gives the
-  row.
-- Run 10 was made in the working build, not from a clean checkout; the
-  clean-checkout run of this design (run 09) was of the layout before the
-  clock fix. Release 1.0 (`make signoff` from a clean checkout, then
-  `signoff run signoff/ufr.toml --release`) has not been run.
-- The figures of `doc/integration.rst` are those of the b02652a layout
-  (run 09), not yet of 4d53ddd.
+- Four mutants of the sign-off draw survive (run 16): each only keeps a
+  clock gate open or a memory enabled while idle, which changes power and
+  nothing at any port. No test at the ports can catch them, and the idle
+  power check, whose bar is the whole block's 15%, was not shown to fail
+  on any one of them. The mutant check passes with 26 of 30 (bar 85%).
+- The starting utilization is 62.1%, below the requirements' 63%, because
+  the outline frozen at RTL freeze (62.9% then) is kept after the root
+  gate change; the utilization check passes within its 1% band.
+- The memories have a typical-only timing view with a 10% derate, and
+  their power and the IR drop rest on their stated power: those figures
+  are estimates (`doc/integration.rst`, Estimates).
+- The kit has no LVS deck: the sign-off lvs check traces the GDS's metal
+  and vias to the cells' pins and extracts no device. Its DRC deck ran on
+  115 of the die's 572 windows, and 69,377 markers in 13 rules that stock
+  blocks also break are not judged.
 
+## Release 1.0
+
+Release 1.0 is commit 26e7bc6. Its figures are those of the table above.
+From a fresh clone of that commit with an empty build folder and an
+empty home folder, `make signoff SIGNOFF_FLAGS="--record -j 6"
+THREADS=8` rebuilt everything in 141 minutes and gave SIGNOFF PASS (run
+16), with `make checks` and the hand-off read-back passing;
+`runs/signoff.csv` came out unchanged and the checkout stayed clean.
+Then `signoff run signoff/ufr.toml --release --out build/signoff/release
+-j 6` on that build gave SIGNOFF PASS, 29 checks passed with the record
+check (run 17). The hand-off views of the release are in `build/handoff`
+after `make handoff`, with `manifest.txt` naming commit 26e7bc6 and the
+SHA-256 of each file; `doc/integration.rst` describes them for the
+chip's top-level owner.
+
+An earlier attempt (runs 12 and 13) was made on a commit that was lost
+before it landed; its bench lacked the counter saturation step, and its
+release run failed on the mutant check alone (25 of 30).
 
 ## RTL freeze
 
