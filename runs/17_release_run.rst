@@ -43,3 +43,13 @@ needs the Debian package rumur; after ``apt-get install rumur`` both
 models passed (159,306 and 235,190 states). ``make sim-gaps`` passed in
 the simulator with both lane turns (``BENCH PASS``, 695 frames, worst
 latency 19.0 core cycles).
+
+In the release clone, ``make checks-bad check-handoff-bad`` then showed
+every measurement and the read-back failing on its bad case
+(``checks-bad: every check failed on its bad case``, ``hand-off read-back
+failed on its bad view as expected``; 23 minutes, exit 0), and left the
+checkout clean.
+
+``.ci/run`` in a third fresh clone, of commit 73648a7, with an empty home
+folder and ``CI=true``, ran ``make test`` to its end and exited 0 in 37
+minutes (15:49 to 16:26), while the bad cases above ran beside it.
