@@ -1140,6 +1140,103 @@ module ufr_tb;
     void'(source.add_frame(64, llid_of(6, 3), KIND_UNICAST, 0, 1));
     case_done(6, "port disabled inside a frame");
 
+    // Cut a frame with a block that its own state would drop
+    // The open frame must count as cut whatever the enable or codeword state of the block that cuts it. Overruns start
+    // the frame at index 21, so the block after its fifth data block lies past index 26, and an overrun start is
+    // discarded without being refused.
+    source = sources[2];
+    for (int variant = 0; variant < 7; variant++) begin
+      string name;
+      bit    disabled;
+      disabled = variant inside {0, 2, 4, 6};
+      source.pad_to((variant inside {2, 3, 6}) ? 21 : 0);
+      octets = source.add_open_frame(llid_of(2, variant % 4), 5);
+      if (disabled) begin
+        wait_sent(2);
+        set_enable(8'hFB);
+      end
+      case (variant)
+        0: begin
+          name = "start cuts a frame on a disabled port";
+          source.add_start(llid_of(2, 1));
+          source.add_idle(1);
+        end
+        1: begin
+          name = "uncorrectable codeword start cuts a frame";
+          source.mark_next_uncorrectable();
+          source.early_codeword_start();
+          source.add_start(llid_of(2, 2));
+          source.pad_codeword();
+        end
+        2: begin
+          name = "overrun cuts a frame on a disabled port";
+          source.missing_codeword_start();
+          source.add_data(octets, 40);
+          source.early_codeword_start();
+        end
+        3: begin
+          name = "uncorrectable overrun cuts a frame";
+          source.missing_codeword_start();
+          source.mark_block_uncorrectable();
+          source.add_data(octets, 40);
+          source.early_codeword_start();
+        end
+        4: begin
+          name = "early codeword start cuts a frame on a disabled port";
+          source.early_codeword_start();
+          source.add_data(octets, 40);
+          source.add_idle(1);
+        end
+        5: begin
+          name = "early uncorrectable codeword cuts a frame";
+          source.mark_next_uncorrectable();
+          source.early_codeword_start();
+          source.add_data(octets, 40);
+          source.pad_codeword();
+        end
+        default: begin
+          name = "uncorrectable overrun start cuts a frame on a disabled port";
+          source.missing_codeword_start();
+          source.mark_block_uncorrectable();
+          source.add_start(llid_of(2, 0));
+          source.early_codeword_start();
+        end
+      endcase
+      if (disabled) begin
+        wait_sent(2);
+        set_enable(8'hFF);
+      end
+      void'(source.add_frame(64, llid_of(2, 3), KIND_UNICAST, 0, 1));
+      case_done(2, name);
+    end
+
+    // End a burst in the block after an open frame
+    // The burst end of a data or idle block ranks after the enable and uncorrectable checks of that block.
+    for (int variant = 0; variant < 6; variant++) begin
+      string name;
+      name = (variant < 3) ? "data block" : "idle block";
+      octets = source.add_open_frame(llid_of(2, variant % 4), 5);
+      if (variant % 3 == 1) begin
+        wait_sent(2);
+        set_enable(8'hFB);
+        name = {name, " with burst end on a disabled port"};
+      end else if (variant % 3 == 2) begin
+        source.mark_block_uncorrectable();
+        name = {name, " with burst end in an uncorrectable codeword"};
+      end else begin
+        name = {name, " with burst end inside a frame"};
+      end
+      if (variant < 3) source.add_data(octets, 40);
+      else source.add_idle(1);
+      source.end_burst();
+      if (variant % 3 == 1) begin
+        wait_sent(2);
+        set_enable(8'hFF);
+      end
+      void'(source.add_frame(64, llid_of(2, 3), KIND_UNICAST, 0, 1));
+      case_done(2, name);
+    end
+
     // Fill the bank of port 3
     // The long frame finds 40 free words, and the short one behind it must fit.
     $display("errors: bank full on port 3, stream held");

@@ -203,6 +203,20 @@ package ufr_traffic_pkg;
       if (cw_index != 0) add_idle(CODEWORD_BLOCKS - cw_index);
     endfunction
 
+    // Pad up to an index in the codeword
+    function void pad_to(int index);
+      while (cw_index != index) add_idle(1);
+    endfunction
+
+    // Add a start and the first data blocks of a frame left open
+    function octets_t add_open_frame(logic [15:0] llid, int data_blocks);
+      octets_t octets;
+      octets = new_frame(200, KIND_UNICAST, 0);
+      add_start(llid);
+      for (int block = 0; block < data_blocks; block++) add_data(octets, 8 * block);
+      return octets;
+    endfunction
+
     // Take the next block
     function bit take(output lane_word_t word);
       if (blocks.size() == 0 && refill && frames_left != 0) add_burst();
