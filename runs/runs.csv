@@ -19,3 +19,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 15_saturation_mutants,d029682,mutants,,,,,,,counter saturation step in the counters run; mutant check 26 of 30 passes (bar 85%); bench 32.3 s; pending list empty; commit lost before it landed (see the record)
 16_release_signoff,26e7bc6,signoff,19.9,0,4.3,0,0,,release 1.0 from a clean checkout: SIGNOFF PASS; 28 passed; mutants 26 of 30; make checks and read-back pass; idle 6.3% at TT; IR 0.70% VDD 0.74% VSS; --record (figures unchanged); 141 min
 17_release_run,26e7bc6,signoff,19.9,0,4.3,0,0,,--release on the run 16 build: SIGNOFF PASS; 29 passed; record 18 of 18 (all 16 figures equal); mutants 26 of 30; release 1.0; 66 min
+18_cut_frame_cases,af06a3d,bench,,,,,,,cut-frame cases in the errors run: fail on the release 1.0 RTL with 14 counter mismatches (DROP_CUT 0 for 1 and more); pass on the fixed RTL with coverage 99.8/98.2 and mutants 26 of 30; bench 36.1 s
