@@ -7,7 +7,8 @@ broke the plan as it then stood, its severity, the fix now in the design,
 and the test or run that covers it. Rows S1 to S3 come from a second
 reading of the plan. Rows G1 to G7 come from the review of the root clock
 gates, which changed the architecture after the RTL freeze to meet the idle
-power limit.
+power limit. Rows P1 and P2 come from working cases of the interface
+specification through the RTL of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,35 @@ power limit.
        clock runs the cycle before the first S0 word.
      - Assertion ``pipe_time_fresh``; arrival times checked against the
        reference model in every run
+   * - P1
+     - Port 2 is enabled and aligned and has sent a start block and five
+       data blocks when ``PORT_ENABLE`` bit 2 is cleared and a start block
+       arrives at a valid codeword index. The block decoder ranked the
+       enable and codeword checks ahead of the cut, so it gave the open
+       frame the start block's own state: ``DROP_DISABLED`` 2 and
+       ``DROP_CUT`` 0, where the specification and the reference model give
+       1 and 1. A start that begins an uncorrectable codeword, and an
+       overrun block on a disabled port or with its own uncorrectable bit,
+       miscounted the open frame in the same way.
+     - medium
+     - Cause order in the block decoder: a start, early codeword start or
+       overrun block that cuts an open frame counts it as cut first, then
+       come the enable, the uncorrectable codeword, a burst end and an
+       error block. The specification states this order and which block
+       belongs to the open frame.
+     - The cut-frame cases of bench run ``errors``, which fail on the
+       release 1.0 RTL (run 18)
+   * - P2
+     - The specification gave 9 cycles from the terminate's pop to the
+       first beat under conditions that let the port's next frame write its
+       bank in the drain's start cycle. When that frame's start block and
+       first two data blocks are popped in the three cycles after the
+       terminate, the drain waits a cycle (10 cycles), and a terminate with
+       1 to 7 octets right after the two data blocks adds another (11).
+     - low
+     - Corrected in the specification, with the exact conditions; the limit
+       of 13 cycles holds.
+     - The latency statement of the specification. No bench check times
+       the 10- and 11-cycle cases: the bench's latency check times the
+       first beat from the terminate word at the lane pins, not from the
+       pop.

@@ -252,56 +252,90 @@ The frame length ``L`` counts the octets from the destination address to the
 end of the FCS, so ``L = 8 * D + k`` for ``D`` data blocks and a terminate
 with ``k`` octets. A frame is delivered only if none of the causes below
 applies. Otherwise it is dropped, its bank words are returned, and one
-per-port counter is incremented. The cause counted is that of the earliest
-block of the frame that has one, and where one block has several, the first
-in the order of the table. A frame is counted once, whatever else goes wrong
-with it later.
+per-port counter is incremented.
+
+A frame's blocks are its start block and the blocks of its port that follow
+while it is open, up to and including its terminate. Three kinds of block
+end an open frame without belonging to it: a start block, a block with the
+codeword start bit while the previous index is below 26 (an early codeword
+start), and a block after index 26 without the codeword start bit (an
+overrun). Such a block counts the open frame as cut, whatever its own
+enable, codeword and burst end state, because it is not part of the frame.
+A start block at a valid index then begins the next frame and is checked as
+a start block. An overrun block is discarded and counted in
+``UNALIGNED_BLOCKS``, even a start block, and an early codeword start that is
+not a start block is ignored. Every other block of the port while the frame
+is open belongs to the frame, a block with burst end included.
+
+The cause counted is that of the earliest block of the frame that has one,
+and where one block has several, the first in the order of the table. A
+frame is counted once, whatever else goes wrong with it later.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 70
+   :widths: 8 8 22 62
 
-   * - Index
+   * - Order
+     - Index
      - Counter
      - Cause
-   * - 7
+   * - 1
+     - 3
+     - ``DROP_CUT``
+     - The frame is still open at a start block, an early codeword start, an
+       overrun block, or a reset of its lane
+   * - 2
+     - 7
      - ``DROP_DISABLED``
      - The port's bit in ``PORT_ENABLE`` is low at the start block or at any
        later block of the frame
-   * - 0
+   * - 3
+     - 0
      - ``DROP_UNCORRECTABLE``
      - A block of the frame, start and terminate included, lies in an
        uncorrectable codeword
-   * - 3
+   * - 4
+     - 3
      - ``DROP_CUT``
-     - The frame is still open at a start block, a block with burst end, an
-       alignment error, or a reset of its lane
-   * - 2
+     - A block of the frame other than its terminate has burst end
+   * - 5
+     - 2
      - ``DROP_ERROR``
      - An idle, error or other block inside the frame
-   * - 4
+   * - 6
+     - 4
      - ``DROP_LENGTH``
      - ``L`` is below 64, or ``L`` exceeds ``MAX_LENGTH`` (found as soon as the
        running length does)
-   * - 5
+   * - 7
+     - 5
      - ``DROP_BANK_FULL``
      - A word of the frame finds the port's bank full
-   * - 1
+   * - 8
+     - 1
      - ``DROP_FCS``
      - The CRC-32 of the frame does not match its FCS
-   * - 6
+   * - 9
+     - 6
      - ``DROP_QUEUE_FULL``
      - The port's descriptor queue is full when the frame ends
 
-A full bank or queue is judged against the state of the previous cycle, so
-a word or descriptor freed by the drain in the same cycle does not save the
-frame. A start
-block that is rejected (port disabled, or uncorrectable, or with burst end)
-opens no frame and counts as a dropped frame of that cause. A start block
-that cuts an open frame counts the open frame as cut and then opens the new
-frame. So a frame that becomes too long and also fails its FCS is counted as
+So a burst end on a block of the frame ranks after that block's enable and
+codeword checks, while a start, early codeword start or overrun block never
+passes its own state to the open frame. A terminate with burst end closes
+its frame like any other terminate and sets bit 3 of the frame status. A
+frame that becomes too long and also fails its FCS is counted as
 ``DROP_LENGTH``, and a frame whose data word finds the bank full is counted
 as ``DROP_BANK_FULL`` even if a later block is uncorrectable.
+
+A full bank or queue is judged against the state of the previous cycle, so
+a word or descriptor freed by the drain in the same cycle does not save the
+frame. A start block that is rejected (port disabled, or uncorrectable, or
+with burst end, in this order) opens no frame and counts as a dropped frame
+of that cause. So a start block at a valid codeword index that arrives while
+a frame is open, after the port's bit in ``PORT_ENABLE`` has been cleared,
+adds one to ``DROP_CUT`` for the open frame and one to ``DROP_DISABLED`` for
+itself.
 
 Lane FIFO overflow
 ~~~~~~~~~~~~~~~~~~
@@ -383,15 +417,47 @@ Latency and throughput
 
 The core takes one block per cycle. With ``pb_ready_i`` high, no earlier
 frame waiting in the drain, and no register access to the port's LLID table
-or counter bank under way, the first beat of a frame is valid 9 cycles
-after the core pops its terminate block from the lane FIFO, against the
-specification's limit of 13. At the pins, the FIFO adds at most 11 core
-cycles from the falling lane clock edge that completes the terminate word to
-that pop (half a lane cycle to assemble the word, one to write it, one more
-before its pointer is published, two synchronizer flops and the output
-register), so the first beat is valid at most 20 cycles after that edge. After the
-first beat, the drain sends the rest of the frame at up to one beat per
-cycle while ``pb_ready_i`` is high.
+or counter bank under way, the first beat of a frame is valid 9, 10 or 11
+cycles after the core pops its terminate block from the lane FIFO, against
+the specification's limit of 13. The drain starts the frame in the sixth
+cycle after that pop, and waits a cycle for each cycle in which the buffer
+manager writes the same port's bank, because the write goes first (see
+`Collisions`_). A block of an open frame writes its bank three cycles after
+its pop when it completes a bank word: a data block that fills the second
+half of a word, or a terminate with octets left for a last word. The bank is
+held even where the word is then not written, because the frame is dropped
+for its length or a full bank. The latency is therefore set by the port's
+blocks popped three and four cycles after the terminate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Latency
+     - Blocks of the port after the terminate
+   * - 9 cycles
+     - The block popped three cycles after the terminate completes no word
+   * - 10 cycles
+     - The block popped three cycles after the terminate completes a word
+       and the next one does not. For a next frame of 64 octets or more, this
+       means that its start block and first two data blocks are popped in
+       the three cycles right after the terminate
+   * - 11 cycles
+     - The blocks popped three and four cycles after the terminate both
+       complete a word. Only a next frame of a start block, two data blocks
+       and a terminate with 1 to 7 octets does this (17 to 23 octets, dropped
+       for its length)
+
+Blocks of one port are popped in consecutive cycles only when they already
+wait in the lane FIFO and the other lane's FIFO is empty. At the pins, the
+FIFO adds at most 11 core cycles from the falling lane clock edge that
+completes the terminate word to that pop when no earlier word of the lane
+is waiting (half a lane cycle to assemble the word, one to write it, one
+more before its pointer is published, two synchronizer flops and the output
+register). The port's later blocks then follow one lane cycle apart, too
+late to delay the drain, so the first beat is valid at most 20 cycles after
+that edge. After the first beat, the drain sends the rest of the frame at up
+to one beat per cycle while ``pb_ready_i`` is high.
 
 Registers
 ---------

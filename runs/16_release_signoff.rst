@@ -193,3 +193,31 @@ with 15% of full load (6.3% here), and fails on its bad case only with
 every gate held open (``make check-idle-power-bad``); one gate or one
 memory enable held open was not measured against it. They stay listed as
 a weakness of the bench, though the mutant check passes.
+
+Correction
+----------
+
+The paragraph above counts survivor 21 among the mutants that keep a
+clock gate open. It does the opposite. The mutant holds ``wake_i[0]`` at 0
+in the reload of the pipeline gate's hold counter (``hold_q`` of gate 0,
+line 25 of the root gate module), while the gate's enable flop still takes
+the wake term itself (line 33). After the reset the counter runs down once
+and is never loaded again, so the pipeline gate still opens in the cycle
+after a wake term rises, but closes in the cycle after the last one falls
+instead of four cycles later. The pipeline gate's enable is a wake term of
+the register file's gate, so that gate closes up to four cycles sooner as
+well.
+
+No case at the ports needs the pipeline gate's hold. Every register of the
+pipeline group takes data only in a cycle that follows one of the gate's
+wake terms: S1 takes a word in a cycle that follows the arbiter's turn, S2
+one that follows a valid S0 word, the buffer manager one that follows a
+valid S1 word, and its commit, rollback and drop event flags clear in a
+cycle that follows a valid S2 word. The buffer manager sees a new release
+pointer only in the cycle after the drain gate was open, which is a wake
+term too. The hold is a margin against a wake term that comes a cycle late,
+for example a word that reaches S0 in the cycle after the wake falls, and
+the RTL has no such term. The mutant check's equivalence proof of this
+mutant gave no verdict within its time limit, so the mutant stayed a
+survivor. It only lowers power, by stopping the pipeline clock sooner after
+each burst, so the idle power check cannot catch it either.
