@@ -13,6 +13,10 @@ json_list = $(shell python3 -c 'import json;d=json.load(open("design.json"));pri
 RTL_FILES   := $(call json_list,d["files"])
 BENCH_FILES := $(call json_list,d["bench"]["files"])
 
+# The RTL of release 1.0, which the base layout is built from: the sources
+# with the block decoder taken back by a reverse patch
+BASE_RTL_FILES := $(patsubst rtl/%,$(BUILD)/base/rtl/%,$(RTL_FILES))
+
 # Tool commands and stage rules
 include tools/tools.mk
 
@@ -20,7 +24,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all test ci lint bench-signoff mutants early check-floorplan check-floorplan-bad \
-        route-signoff picture handoff check-handoff check-handoff-bad signoff clean
+        check-base check-base-bad route-signoff picture handoff check-handoff check-handoff-bad signoff clean
 
 # Every result from committed files
 all: gds views picture handoff
@@ -29,7 +33,7 @@ all: gds views picture handoff
 test: ci
 
 ci: lint bench-signoff sim-gating-bad mutants synth equiv place early check-floorplan \
-    check-floorplan-bad scan-flush scan-flush-bad final route-signoff equiv-layout
+    check-floorplan-bad scan-flush scan-flush-bad check-base check-base-bad final route-signoff equiv-layout
 
 # Lint the RTL with the memory and clock gate models
 lint:
@@ -49,13 +53,14 @@ mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
 
 # Check constraints and taps on the placed design
-early: $(BUILD)/pnr/4_place.def
-	$(SIGNOFF) --early $(BUILD)/pnr/4_place.def --out $(BUILD)/signoff/early
+early: $(BASE_DIR)/4_place.def
+	$(SIGNOFF) --early $(BASE_DIR)/4_place.def --out $(BUILD)/signoff/early
 
 # Hold the placed design to the floorplan, pin and scan targets
-check-floorplan: $(BUILD)/pnr/3_scan.def $(BUILD)/pnr/4_place.def
-	openroad -exit -no_init -threads 1 checks/floorplan_check.tcl \
-	  2>&1 | tee $(BUILD)/pnr/floorplan_check.log | grep -E '^(PASS|FAIL|floorplan)'
+check-floorplan: $(BASE_DIR)/3_scan.def $(BASE_DIR)/4_place.def
+	FP_FLOORPLAN_DEF=$(BASE_DIR)/3_scan.def FP_PLACED_DEF=$(BASE_DIR)/4_place.def \
+	  openroad -exit -no_init -threads 1 checks/floorplan_check.tcl \
+	  2>&1 | tee $(BASE_DIR)/floorplan_check.log | grep -E '^(PASS|FAIL|floorplan)'
 
 # Show the check failing on its bad case
 check-floorplan-bad:
@@ -72,9 +77,39 @@ check-floorplan-bad:
 	grep -q '^FAIL  top routing layer setting' $(BUILD)/pnr/floorplan_bad.log
 	@echo "floorplan check failed on its bad case as expected"
 
-# Judge the routed layout's wiring and slack with the sign-off command
-route-signoff: $(BUILD)/pnr/final.def
-	$(SIGNOFF) --only routing,slack --out $(BUILD)/signoff/route
+# Release 1.0 RTL for the base
+
+$(BUILD)/base/rtl/%.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/base/rtl/ufr_block_dec.sv: rtl/ufr_block_dec.sv flow/eco/release_1_0.patch
+	@mkdir -p $(@D)
+	patch -s -o - $< flow/eco/release_1_0.patch > $@
+
+# Compare the base with release 1.0: its RTL, synthesized netlist and layout
+BASE_RECORD := flow/eco/release_1_0.sha256
+
+check-base: $(BASE_RTL_FILES) $(BASE_DIR)/syn/ufr.v $(BASE_DIR)/final.def
+	@echo "base: $$(grep -c . $(BASE_RECORD)) files against release 1.0"
+	cd $(BASE_DIR) && sha256sum -c $(CURDIR)/$(BASE_RECORD)
+	@echo "base: every file equals release 1.0"
+
+# Show the comparison failing on a base whose block decoder is the fixed one
+check-base-bad: $(BASE_RTL_FILES)
+	@rm -rf $(BUILD)/cases/base_bad
+	@mkdir -p $(BUILD)/cases/base_bad
+	@echo "base: comparison on a base with the fixed block decoder, expecting a failure"
+	cp -r $(BASE_DIR)/rtl $(BUILD)/cases/base_bad/rtl
+	cp rtl/ufr_block_dec.sv $(BUILD)/cases/base_bad/rtl/
+	! (cd $(BUILD)/cases/base_bad && sha256sum -c --ignore-missing $(CURDIR)/$(BASE_RECORD)) \
+	  > $(BUILD)/cases/base_bad/check.log 2>&1
+	grep 'rtl/ufr_block_dec.sv: FAILED' $(BUILD)/cases/base_bad/check.log
+	@echo "base comparison failed on its bad case as expected"
+
+# Judge the routed layout's wiring, slack and changes from the base with the sign-off command
+route-signoff: $(BUILD)/pnr/final.def $(BASE_DIR)/final.def
+	$(SIGNOFF) --only routing,slack,frozen --out $(BUILD)/signoff/route
 
 # Draw the layout picture, and the small copy that the README shows
 picture: $(BUILD)/pnr/final.def
@@ -133,7 +168,7 @@ $(HANDOFF_DIR)/ufr%: $(PNR_DIR)/views/ufr%
 	cp -f $< $@
 
 # Name the ports of each chain in the chain description
-$(HANDOFF_DIR)/ufr_scan_chains.txt: $(PNR_DIR)/scan_chains.txt
+$(HANDOFF_DIR)/ufr_scan_chains.txt: $(BASE_DIR)/scan_chains.txt
 	@mkdir -p $(@D)
 	sed -E -e 's/^chain ([0-9]+) /chain \1 scan_in_i[\1] scan_out_o[\1] /' \
 	  -e 's/^# chain N domain/# chain N scan_in_i[N] scan_out_o[N] domain/' $< > $@

@@ -1,26 +1,22 @@
 # Timing repair on the routed layout
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] changes.tcl]
 
 # Remove the last result, so that a failed run leaves no stale database for the final stage
 file delete -force $results_dir/6_eco.odb $results_dir/6_eco_routed.odb $results_dir/6_eco_failed.odb \
   $results_dir/6_eco_drc.rpt
 
+# Repair the routed stage, or the one that ECO_INPUT names
+if {[info exists ::env(ECO_INPUT)]} {
+  set start_stage $::env(ECO_INPUT)
+} else {
+  set start_stage 6_route
+}
 set ::clock_tree_built 1
-open_corners 6_route
+open_corners $start_stage
 set block [ord::get_db_block]
 set started [clock seconds]
-
-# Count the markers of a router report
-proc router_markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set count [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-  return $count
-}
 
 # Find the worst slack of the paths into a set of pins at one corner
 proc worst_into {pins delay corner} {
@@ -100,50 +96,9 @@ proc figure_table {output args} {
   }
 }
 
-# Record each cell's master, place, orientation and nets by pin
-proc snapshot {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-        lappend nets [[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  }
-  return $cells
-}
-
-# List the cells that differ between two snapshots, each as kind, name, state before and after
-proc changes {before after} {
-  set found {}
-  dict for {name now} $after {
-    if {![dict exists $before $name]} {
-      lappend found [list added $name {} $now]
-      continue
-    }
-    set was [dict get $before $name]
-    if {[lindex $was 0] ne [lindex $now 0]} {
-      lappend found [list resized $name $was $now]
-    } elseif {[lrange $was 1 2] ne [lrange $now 1 2]} {
-      lappend found [list moved $name $was $now]
-    } elseif {[lindex $was 3] ne [lindex $now 3]} {
-      lappend found [list reconnected $name $was $now]
-    }
-  }
-  dict for {name was} $before {
-    if {![dict exists $after $name]} {
-      lappend found [list removed $name $was {}]
-    }
-  }
-  return $found
-}
-
 # Measure the routed layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-set before [measure "before the eco" [router_markers $results_dir/6_route_drc.rpt]]
+set before [measure "before the eco" [router_markers $results_dir/${start_stage}_drc.rpt]]
 
 # Copy the routed database unchanged when nothing is violated
 set changes_file $results_dir/6_eco_changes.rpt
@@ -154,10 +109,10 @@ set violated [dict filter $before script {key value} {
 if {[dict size $violated] == 0} {
   # Date the copy now, because a copy keeps the routed database's time, which
   # make would take as older than the stage's stamp
-  file copy -force $results_dir/6_route.odb $results_dir/6_eco.odb
+  file copy -force $results_dir/$start_stage.odb $results_dir/6_eco.odb
   file mtime $results_dir/6_eco.odb [clock seconds]
   set channel [open $changes_file w]
-  puts $channel "no changes: nothing violated on 6_route.odb\n"
+  puts $channel "no changes: nothing violated on $start_stage.odb\n"
   figure_table $channel routed $before
   close $channel
   puts [format "eco: nothing to fix, setup wns %.1f ps at slow, hold wns %.1f ps at fast,\

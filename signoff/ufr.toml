@@ -12,6 +12,12 @@ synth = "build/syn/ufr.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Release 1.1 is a functional patch on the routed layout of release 1.0
+[frozen]
+start = "build/base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the drop cause fix is placed and routed on the layout of release 1.0, whose outline, pins and clock trees the chip has integrated"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ufr_func.sdc"]
