@@ -1,8 +1,8 @@
 # Scan shift simulation
 
 SCAN_DIR     ?= $(BUILD)/scan
-SCAN_NETLIST ?= $(PNR_DIR)/4_place.v
-SCAN_CHAINS  ?= $(PNR_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(BASE_DIR)/4_place.v
+SCAN_CHAINS  ?= $(BASE_DIR)/scan_chains.txt
 SCAN_LIBS    := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 SCAN_MODELS  := $(SCAN_DIR)/cells.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v $(wildcard tb/models/*.v)
 SCAN_BENCH   := tb/scan/ufr_scan_tb.sv
@@ -12,7 +12,7 @@ SCAN_BAD     := tests/cases/scan_flush_bad/swap_si.py
 
 # The placement stage stitches the chains and writes their description
 # and its netlist beside its database
-$(PNR_DIR)/4_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/4_place.odb ;
+$(BASE_DIR)/4_place.v $(BASE_DIR)/scan_chains.txt: $(BASE_DIR)/4_place.odb ;
 
 # Cell models
 

@@ -5,8 +5,10 @@ ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 DESC_ENTRIES  ?= 24
 SEED          ?= 1
 
-SYN_DIR := $(BUILD)/syn
-PNR_DIR := $(BUILD)/pnr
+SYN_DIR  := $(BUILD)/syn
+BASE_DIR := $(BUILD)/base
+PNR_DIR  := $(BUILD)/pnr
+ECO_DIR  := $(BUILD)/eco
 SIM_DIR := $(BUILD)/sim
 
 .PHONY: synth synth-small equiv equiv-layout FORCE
@@ -56,6 +58,34 @@ $(SYN_DIR)/desc%/run/ufr.v: $(SYN_DIR)/desc%/inputs.sha256
 	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_DIR)/desc$*/run.json \
 	  $(SYN_SCRIPT) $(SYN_DIR)/desc$*/run $* $(THREADS) $(RTL_FILES) \
 	  2>&1 | tee $(SYN_DIR)/desc$*/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
+
+# Synthesize the RTL of release 1.0, which the base layout is built from
+BASE_SYN_DIR := $(BASE_DIR)/syn
+
+$(BASE_SYN_DIR)/ufr.v: $(BASE_SYN_DIR)/run/ufr.v
+	cp -p $< $@
+
+$(BASE_SYN_DIR)/inputs.sha256: FORCE $(BASE_RTL_FILES)
+	$(call content_stamp,$(BASE_RTL_FILES) $(SYN_SCRIPT) constraints/ufr_func.sdc /opt/signoff/sdc.tcl,DESC_ENTRIES=$(DESC_ENTRIES))
+
+$(BASE_SYN_DIR)/run/ufr.v: $(BASE_SYN_DIR)/inputs.sha256
+	@echo "synth: release 1.0 RTL, DESC_ENTRIES=$(DESC_ENTRIES), $(THREADS) threads"
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(BASE_SYN_DIR)/run.json \
+	  $(SYN_SCRIPT) $(BASE_SYN_DIR)/run $(DESC_ENTRIES) $(THREADS) $(BASE_RTL_FILES) \
+	  2>&1 | tee $(BASE_SYN_DIR)/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
+
+# Synthesize the functional patch that the layout's patch stage places
+PATCH_TOP     := ufr_cause_patch
+PATCH_SOURCES := flow/eco/$(PATCH_TOP).sv
+PATCH_NETLIST := $(ECO_DIR)/$(PATCH_TOP).v
+
+$(ECO_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(PATCH_SOURCES) tools/synth_patch.tcl,PATCH_TOP=$(PATCH_TOP))
+
+$(PATCH_NETLIST): $(ECO_DIR)/inputs.sha256
+	@echo "synth: patch $(PATCH_TOP)"
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn tools/synth_patch.tcl $(ECO_DIR) $(PATCH_TOP) $(PATCH_SOURCES) \
+	  2>&1 | tee $(ECO_DIR)/synth.log | grep -E '^synth:|^cells|ERROR'
 
 # Equivalence
 
@@ -127,39 +157,49 @@ $(SYN_DIR)/equiv_layout.pass: $(LAYOUT_NETLIST) $(SYN_DIR)/run/ufr.v
 # before it from RESULTS_DIR and writes RESULT.odb there. The router runs it
 # with a pinned thread count, and it reruns when the content of a script,
 # the files it sources, the constraints or the earlier result changes.
-LAYOUT_STAGES := floorplan:1_floorplan pdn:2_pdn scan_swap:3_scan place:4_place \
-  cts:5_cts route:6_route eco:6_eco finish:final
 LAYOUT_COMMON := flow/common.tcl constraints/ufr_flow.sdc constraints/ufr_func.sdc
 
 # Files that a stage sources beside its own script
 LAYOUT_EXTRA_place  := flow/scan_stitch.tcl
 LAYOUT_EXTRA_cts    := flow/corners.tcl
 LAYOUT_EXTRA_route  := flow/corners.tcl
-LAYOUT_EXTRA_eco    := flow/corners.tcl
+LAYOUT_EXTRA_patch  := flow/corners.tcl flow/changes.tcl
+LAYOUT_EXTRA_eco    := flow/corners.tcl flow/changes.tcl
 LAYOUT_EXTRA_finish := flow/corners.tcl
 
+# Run a stage: script, result, inputs, results folder, netlist, further settings
 define layout_stage
-$(PNR_DIR)/$(2).sha256: FORCE $(3)
-	$$(call content_stamp,flow/$(1).tcl $(LAYOUT_EXTRA_$(1)) $(LAYOUT_COMMON) $(3),THREADS=$(THREADS))
+$(4)/$(2).sha256: FORCE $(3)
+	$$(call content_stamp,flow/$(1).tcl $(LAYOUT_EXTRA_$(1)) $(LAYOUT_COMMON) $(3),THREADS=$(THREADS) $(6))
 
-$(PNR_DIR)/$(2).odb: $(PNR_DIR)/$(2).sha256
-	@echo "layout: $(1) -> $(2)"
-	RESULTS_DIR=$(PNR_DIR) NETLIST=$(SYN_DIR)/ufr.v SDC_FILE=constraints/ufr_flow.sdc \
-	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+$(4)/$(2).odb: $(4)/$(2).sha256
+	@echo "layout: $(1) -> $(4)/$(2)"
+	RESULTS_DIR=$(4) NETLIST=$(5) SDC_FILE=constraints/ufr_flow.sdc \
+	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(6) \
 	  laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
-	  2>&1 | tee $(PNR_DIR)/$(2).log | grep -Ei '^(wrote|error|[a-z_]+: setup|router violations)'
+	  2>&1 | tee $(4)/$(2).log | grep -Ei '^(wrote|error|patch:|eco:|[a-z_]+: setup|router violations)'
 endef
 
-# Chain the stages, each on the result of the one before
-layout_previous = $(SYN_DIR)/ufr.v
-$(foreach stage,$(LAYOUT_STAGES),\
-  $(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(layout_previous)))\
-  $(eval layout_previous = $(PNR_DIR)/$(word 2,$(subst :, ,$(stage))).odb))
+# Base: the netlist of release 1.0 through every stage, as that release was laid out
+BASE_STAGES := floorplan:1_floorplan pdn:2_pdn scan_swap:3_scan place:4_place \
+  cts:5_cts route:6_route eco:6_eco finish:final
+
+layout_previous = $(BASE_DIR)/syn/ufr.v
+$(foreach stage,$(BASE_STAGES),\
+  $(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(layout_previous),$(BASE_DIR),$(BASE_DIR)/syn/ufr.v))\
+  $(eval layout_previous = $(BASE_DIR)/$(word 2,$(subst :, ,$(stage))).odb))
+
+# Release: the functional patch on the routed base, the repair and the fill
+$(eval $(call layout_stage,patch,6_patch,$(BASE_DIR)/6_eco.odb $(PATCH_NETLIST),$(PNR_DIR),$(BASE_DIR)/syn/ufr.v,\
+  BASE_DB=$(BASE_DIR)/6_eco.odb PATCH_NETLIST=$(PATCH_NETLIST)))
+$(eval $(call layout_stage,eco,6_eco,$(PNR_DIR)/6_patch.odb,$(PNR_DIR),$(BASE_DIR)/syn/ufr.v,ECO_INPUT=6_patch))
+$(eval $(call layout_stage,finish,final,$(PNR_DIR)/6_eco.odb,$(PNR_DIR),$(BASE_DIR)/syn/ufr.v))
 
 # The scan, placement and final stages also write a DEF beside their
 # database, the final stage also the netlist and the abstract
-$(PNR_DIR)/3_scan.def: $(PNR_DIR)/3_scan.odb ;
-$(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb ;
+$(BASE_DIR)/3_scan.def: $(BASE_DIR)/3_scan.odb ;
+$(BASE_DIR)/4_place.def: $(BASE_DIR)/4_place.odb ;
+$(BASE_DIR)/final.def $(BASE_DIR)/final.v $(BASE_DIR)/views/ufr.lef: $(BASE_DIR)/final.odb ;
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/views/ufr.lef: $(PNR_DIR)/final.odb ;
 
 # GDS merge in KLayout, with the platform's layer map and the kit's cell layouts
@@ -196,11 +236,12 @@ $(PNR_DIR)/views/ufr_func.sdc: $(PNR_DIR)/views/ufr_slow.lib ;
 $(PNR_DIR)/views/ufr_shift.sdc: $(VIEW_INPUTS)
 	$(call view_session,slow,shift)
 
-.PHONY: floorplan place cts route final gds views
-floorplan: $(PNR_DIR)/1_floorplan.odb
-place: $(PNR_DIR)/4_place.def
-cts: $(PNR_DIR)/5_cts.odb
-route: $(PNR_DIR)/6_route.odb
+.PHONY: floorplan place cts route patch final gds views
+floorplan: $(BASE_DIR)/1_floorplan.odb
+place: $(BASE_DIR)/4_place.def
+cts: $(BASE_DIR)/5_cts.odb
+route: $(BASE_DIR)/6_route.odb
+patch: $(PNR_DIR)/6_patch.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 views: $(VIEW_FILES)
