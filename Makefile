@@ -237,9 +237,9 @@ check-handoff-bad: $(handoff_views) $(CHECKS_DIR)/figures/handoff_layout_FF.txt
 	grep -q '^FAIL  pb_\*_o earliest clock-to-output at FF' $(CASES_DIR)/handoff_bad/readback.log
 	@echo "hand-off read-back failed on its bad view as expected"
 
-# Run the whole sign-off, the project's own measurements and the hand-off
+# Check the base against release 1.0, then run the whole sign-off, the project's own measurements and the hand-off
 # read-back, outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-signoff: all
+signoff: all check-base
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
