@@ -26,8 +26,8 @@ include model/model.mk
 .PHONY: all test ci lint bench-signoff mutants early check-floorplan check-floorplan-bad \
         check-base check-base-bad route-signoff picture handoff check-handoff check-handoff-bad signoff clean
 
-# Every result from committed files
-all: gds views picture handoff
+# Every result from committed files, the synthesized netlist that the sign-off compares with included
+all: synth gds views picture handoff
 
 # The test command, which CI runs
 test: ci

@@ -11,15 +11,58 @@ over it on M8 and M9.
 
 What the block does at its ports is specified in the interface
 specification. The block is signed off: the whole sign-off of release
-1.0 from a clean checkout gives SIGNOFF PASS (see `Open items`_ for what
-stays open or estimated). Every figure below is of release 1.0, commit
-26e7bc6, as its clean-checkout build made it (run 16 of the run records).
-Its RTL, constraints and layout scripts are those of commit 4d53ddd. It
-keeps the
-outline frozen at RTL freeze and stops the core clock at five root gates in
-idle, with the gates held beside the clock pin and the late port registers
-moved to nearer leaves of their branch. `Figures and their sources`_ names
-the run and the log that each figure comes from.
+1.1 from a clean checkout gives SIGNOFF PASS (see `Open items`_ for what
+stays open or estimated). Every figure below is of release 1.1, commit
+«C11», as its clean-checkout build made it (run 21 of the run records).
+Release 1.1 is release 1.0 (commit 26e7bc6) with one functional ECO,
+placed and routed on 1.0's layout, so that you can take it without
+floorplan or clock changes: `ECO from release 1.0`_ lists what changed.
+The block keeps the outline frozen at RTL freeze and stops the core clock
+at five root gates in idle, with the gates held beside the clock pin and
+the late port registers moved to nearer leaves of their branch. `Figures
+and their sources`_ names the run and the log that each figure comes
+from.
+
+ECO from release 1.0
+--------------------
+
+Release 1.1 changes one function. When a port's frame is open and the
+port's next block cuts it (a start block, a block that starts a codeword
+early, or an overrun block past index 26), the open frame is now counted
+in ``DROP_CUT`` whatever the cutting block's own state. In release 1.0 a
+cutting block on a disabled port, or in an uncorrectable codeword, gave
+the open frame its own cause instead, so ``DROP_DISABLED`` or
+``DROP_UNCORRECTABLE`` counted one more and ``DROP_CUT`` one fewer. The
+cutting block is then judged on its own, as before. Nothing else changes
+at the ports: frames, the stream, the other counters, interrupts and
+register timing are as in 1.0. The interface specification (Frame checks
+and drops) gives the order of the causes.
+
+The fix is a patch of «NADD» cells in the block decoder, placed in free
+sites of 1.0's routed layout. No cell of 1.0 was moved, resized or
+removed, the clock trees and the scan chains are those of 1.0, and only
+the «NRR» nets that the patch touches were routed again. The sign-off
+command's frozen check compares the layout with a rebuild of 1.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Kept from release 1.0
+     - Frozen check
+   * - Ports, pin shapes, pin order on each edge
+     - passes (ports, pins, pin_order)
+   * - Die and core outline
+     - passes (outline)
+   * - Clock tree cells, their places and sinks
+     - passes (clock_tree)
+   * - Placement of every cell of 1.0
+     - passes (placement): «NADD» cells added, 0 removed, 0 resized,
+       0 moved, «NRR» nets rerouted
+
+The views compare with those of release 1.0 as follows:
+
+«VIEWTABLE»
 
 Views
 -----

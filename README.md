@@ -9,19 +9,22 @@ on a 128-bit valid/ready interface. It is one flat block in ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.0 (commit 26e7bc6, whose
-RTL, constraints and layout scripts are those of commit 4d53ddd) with its
-M4 and M5 wiring, drawn by `make picture` (flow/picture.tcl, reduced for
-this page): frame banks on the south edge, LLID tables and counter banks
-in the north-east, lane pins on the west edge, stream pins on the east
-edge.
+The picture is the routed layout of release 1.1 (commit «C11»), the
+layout of release 1.0 with the drop cause patch placed and routed on it,
+with its M4 and M5 wiring, drawn by `make picture` (flow/picture.tcl,
+reduced for this page): frame banks on the south edge, LLID tables and
+counter banks in the north-east, lane pins on the west edge, stream pins
+on the east edge.
 
-**Status: signed off.** Release 1.0 is commit 26e7bc6. `make signoff`
-from a clean checkout of it (run 16) gives SIGNOFF PASS: 28 checks pass
-and none is open, and the project's own measurements (`make checks`) and
-the hand-off read-back pass. The release run on that build (run 17,
-`--release`) gives SIGNOFF PASS, 29 checks passed with the record check.
-What is closed, what is open and what stays an estimate is listed below.
+**Status: signed off.** Release 1.1 is commit «C11». It fixes the drop
+cause of a frame cut by a block whose own state would drop it, as a
+functional ECO on the routed layout of release 1.0, with 1.0's outline,
+pins, clock trees and placement kept. `make signoff` from a clean
+checkout of it (run 21) gives SIGNOFF PASS: «N21» checks pass and none is
+open, the frozen check among them, and the project's own measurements
+(`make checks`) and the hand-off read-back pass. The release run on that
+build (run 22, `--release`) gives SIGNOFF PASS. What is closed, what is
+open and what stays an estimate is listed below.
 
 ## Targets
 
@@ -63,38 +66,71 @@ apply.
 
 ## Closed and open
 
-Closed: the root clock gates bring idle power to 6.3% of full load at TT
-(run 16, against 56.1% in run 07); every check of the sign-off command
-passes in both modes at SS, TT and FF from a clean checkout (run 16),
-the mutant check included, after the bench gained the lane turn check
-(run 11) and the counter saturation step (run 15); the ECO stage runs
-after routing in every build and finds nothing to fix; the hand-off views
-are built and read back within 5 ps (`make check-handoff`); the
-integration notes (`doc/integration.rst`) give the release layout's
-figures; `runs/signoff.csv` holds the recorded figures, which run 16
-left unchanged.
+Closed in release 1.1: a frame cut by a start, early codeword start or
+overrun block is counted as cut, whatever the cutting block's own enable
+or codeword state (design review row P1; the cut-frame cases of the bench
+run `errors` fail on the 1.0 RTL, run 18, and pass on the RTL and both
+netlists of 1.1); the interface specification states the cause order and
+the corrected latency of back-to-back frames (row P2). The fix is a
+patch of 72 cells on the routed layout of release 1.0, which every build
+rebuilds and compares with 1.0 (`make check-base`, runs 20 and 21); the
+frozen check passes against it with no base cell moved or removed, and
+the equivalence and RTL checks prove the patched netlist. Closed in
+release 1.0 and still holding: the root clock gates bring idle power to
+«IDLE» of full load at TT; the ECO stage runs after routing in every
+build; the hand-off views are built and read back within 5 ps.
 
 Open, and known weaknesses:
 
-- Four mutants of the sign-off draw survive (run 16): each only keeps a
-  clock gate open or a memory enabled while idle, which changes power and
-  nothing at any port. No test at the ports can catch them, and the idle
-  power check, whose bar is the whole block's 15%, was not shown to fail
-  on any one of them. The mutant check passes with 26 of 30 (bar 85%).
-- The starting utilization is 62.1%, below the requirements' 63%, because
-  the outline frozen at RTL freeze (62.9% then) is kept after the root
-  gate change; the utilization check passes within its 1% band.
+- Four mutants of the sign-off draw survive (runs 16 and 21). Survivors
+  10 and 16 keep a memory enabled while idle, and survivor 18 holds a
+  wake term of the pipeline gate at 1, so that the gate stays open in
+  idle. Survivor 21 removes the
+  pipeline gate's four-cycle hold, so that gate, and the register file's
+  gate behind it, closes in the cycle after the last wake term falls. No
+  register of the pipeline group takes data without a wake term in the
+  cycle before, so no case needs the hold, and the mutant only lowers
+  power. Each survivor changes power and nothing at any port, so no test
+  at the ports can catch it, and the idle power check, whose bar is the
+  whole block's 15%, was not shown to fail on survivors 10, 16 and 18.
+  The mutant check passes with 26 of 30 (bar 85%).
+- The bench takes about 36 s of the 40 s that the bench check allows,
+  70% of it in the counter saturation flood that catches mutant 14. On a
+  loaded machine the bench check can read over 40 s, which it notes
+  without failing (run 18).
+- No bench check times the 10- and 11-cycle first-beat cases of
+  back-to-back frames that the interface specification now gives.
+- The starting utilization is «UTIL», below the requirements' 63%,
+  because the outline frozen at RTL freeze (62.9% then) is kept; the
+  utilization check passes within its 1% band.
 - The memories have a typical-only timing view with a 10% derate, and
-  their power and the IR drop rest on their stated power: those figures
-  are estimates (`doc/integration.rst`, Estimates).
+  their power and the IR drop rest on that view and, in the sign-off, on
+  their stated power: those figures are estimates (`doc/integration.rst`,
+  Power).
 - The kit has no LVS deck: the sign-off lvs check traces the GDS's metal
   and vias to the cells' pins and extracts no device. Its DRC deck ran on
-  115 of the die's 572 windows, and 69,377 markers in 13 rules that stock
-  blocks also break are not judged.
+  115 of the die's 572 windows, and «DRCMARK» markers in 13 rules that
+  stock blocks also break are not judged.
+
+## Release 1.1
+
+Release 1.1 is commit «C11». Its figures are those of the table above.
+From a fresh clone of that commit with an empty build folder and an empty
+home folder, `make signoff SIGNOFF_FLAGS="-j 6" THREADS=8` rebuilt
+everything in «T21» minutes: the base from the RTL of release 1.0, which
+`make check-base` found equal to 1.0 in its RTL, netlists, DEF and LEF,
+then the patch, the sign-off command, `make checks` and the hand-off with
+its read-back (run 21). Then `signoff run signoff/ufr.toml --release
+--out build/signoff/release -j 6` on that build gave SIGNOFF PASS (run
+22). The hand-off views are in `build/handoff` after `make handoff`, with
+`manifest.txt` naming commit «C11»; `doc/integration.rst` (ECO from
+release 1.0) lists what changed for the chip and what is equal to 1.0.
 
 ## Release 1.0
 
-Release 1.0 is commit 26e7bc6. Its figures are those of the table above.
+Release 1.0 is commit 26e7bc6, and stays buildable there. Its figures are
+those of runs 16 and 17; the before-and-after table of run 21 gives them
+beside those of 1.1.
 From a fresh clone of that commit with an empty build folder and an
 empty home folder, `make signoff SIGNOFF_FLAGS="--record -j 6"
 THREADS=8` rebuilt everything in 141 minutes and gave SIGNOFF PASS (run
@@ -115,10 +151,12 @@ release run failed on the mutant check alone (25 of 30).
 
 The RTL was frozen at commit 8bde3a5 (the descriptor queue depth set to
 24). From then on a change to the RTL needs a reason from a report, a
-review or a failing test, named in its commit. One change followed: the
+review or a failing test, named in its commit. Two changes followed: the
 root clock gates of commit 95b33a8, for the idle power report of run 07
 (56.1% of full load against 15%), with the plan's idle clock gating section
-and rows G1 to G7 of the design review.
+and rows G1 to G7 of the design review; and the drop cause order of the
+block decoder in commit f430ba1, for the failing cut-frame cases of run 18
+and row P1 of the design review, released as a functional ECO (1.1).
 
 ## Building
 
@@ -130,12 +168,13 @@ says which tool runs each step. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make` | Synthesis, floorplan, power grid, scan flop swap and stitching, placement, clock trees, routing, the ECO stage, GDS, the hand-off views and the picture |
-| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, the root gate assertions on their bad case, mutants, synthesis with its equivalence proof, the layout through routing and the ECO stage, the early sign-off run on the placed design, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the sign-off command's routing and slack checks on the routed layout, and the equivalence proof of the routed netlist |
+| `make` | The base (release 1.0's RTL through synthesis, floorplan, power grid, scan flop swap and stitching, placement, clock trees, routing, the ECO stage and fill, in `build/base`), synthesis of the RTL and of the patch, the patch stage on the routed base, the ECO stage, fill, GDS, the hand-off views and the picture |
+| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, the root gate assertions on their bad case, mutants, synthesis with its equivalence proof, the base layout with the early sign-off run on its placement, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the comparison of the base with release 1.0 (`check-base`) with its bad case, the patch, ECO and final stages, the sign-off command's routing, slack and frozen checks on the patched layout, and the equivalence proof of the patched netlist |
 | `make sim-TEST` | One testbench run in the simulator, for example `make sim-sustained` |
 | `make model` | The two protocol models (needs the Debian package rumur), outside CI |
 | `make handoff` | The hand-off views in `build/handoff` (GDS, LEF, Liberty, SPEF and SDC per corner, netlist, scan chains, lane and idle power reports, manifest); `make check-handoff` reads them back against the routed layout, and `make check-handoff-bad` shows that check failing on a bad view |
-| `make signoff` | The whole sign-off, then the project's own measurements (`make checks`: reset check in four states, lane and clock reports, idle power ratio, SLVT share, utilization; `make checks-bad` shows each failing on its bad case), then the hand-off and its read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make check-base` | Compares the rebuilt base with release 1.0: its RTL, synthesized netlist, final netlist, DEF and LEF (`flow/eco/release_1_0.sha256`); `make check-base-bad` shows it failing on a fixed decoder |
+| `make signoff` | The base comparison, the whole sign-off, then the project's own measurements (`make checks`: reset check in four states, lane and clock reports, idle power ratio, SLVT share, utilization; `make checks-bad` shows each failing on its bad case), then the hand-off and its read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every result and is not committed. Stages rerun when the
 content of their inputs changes.
@@ -148,7 +187,7 @@ content of their inputs changes.
 | `tb/` | Self-checking testbench, reference model, and the project's models of the memories and the clock gate cell |
 | `model/` | Murphi models of the frame protocol and the counter pipeline |
 | `constraints/` | One SDC for each mode (`func`, `shift`) and the layout flow's SDC |
-| `flow/` | Layout stages: floorplan, power grid, scan swap, placement with scan stitching, clock trees with the root gates, routing, the ECO stage, final views, hand-off constraints, GDS merge, picture |
+| `flow/` | Layout stages: floorplan, power grid, scan swap, placement with scan stitching, clock trees with the root gates, routing, the functional patch stage, the ECO stage, final views, hand-off constraints, GDS merge, picture; `flow/eco/` holds the patch logic, the reverse patch to the RTL of release 1.0 and its hashes |
 | `checks/` | Floorplan and scan check, and the project's own measurements (lane and clock reports, idle power, SLVT share, utilization) |
 | `tools/` | Tool commands, synthesis script and tool notes |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
