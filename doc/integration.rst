@@ -13,7 +13,7 @@ What the block does at its ports is specified in the interface
 specification. The block is signed off: the whole sign-off of release
 1.1 from a clean checkout gives SIGNOFF PASS (see `Open items`_ for what
 stays open or estimated). Every figure below is of release 1.1, commit
-«C11», as its clean-checkout build made it (run 21 of the run records).
+7254925, as its clean-checkout build made it (run 21 of the run records).
 Release 1.1 is release 1.0 (commit 26e7bc6) with one functional ECO,
 placed and routed on 1.0's layout, so that you can take it without
 floorplan or clock changes: `ECO from release 1.0`_ lists what changed.
@@ -38,10 +38,10 @@ at the ports: frames, the stream, the other counters, interrupts and
 register timing are as in 1.0. The interface specification (Frame checks
 and drops) gives the order of the causes.
 
-The fix is a patch of «NADD» cells in the block decoder, placed in free
+The fix is a patch of 72 cells in the block decoder, placed in free
 sites of 1.0's routed layout. No cell of 1.0 was moved, resized or
 removed, the clock trees and the scan chains are those of 1.0, and only
-the «NRR» nets that the patch touches were routed again. The sign-off
+the 139 nets that the patch touches were routed again. The sign-off
 command's frozen check compares the layout with a rebuild of 1.0's:
 
 .. list-table::
@@ -57,12 +57,45 @@ command's frozen check compares the layout with a rebuild of 1.0's:
    * - Clock tree cells, their places and sinks
      - passes (clock_tree)
    * - Placement of every cell of 1.0
-     - passes (placement): «NADD» cells added, 0 removed, 0 resized,
-       0 moved, «NRR» nets rerouted
+     - passes (placement): 72 cells added, 0 removed, 0 resized,
+       0 moved, 139 nets rerouted
 
-The views compare with those of release 1.0 as follows:
+The views compare with those of release 1.0 as follows, by the SHA-256 of
+each file and a comparison of every timing table of the two hand-offs
+(run 21):
 
-«VIEWTABLE»
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Against release 1.0
+   * - ``ufr.lef``
+     - Equal by content (the same SHA-256): pins, pin shapes, outline,
+       supply straps and obstructions
+   * - ``ufr_scan_chains.txt``
+     - Equal by content: the same chains, lengths and flops
+   * - ``ufr_slow.lib``, ``ufr_typical.lib``, ``ufr_fast.lib``
+     - The same 758 arcs on the same pins. The clock tree arcs
+       (``min_clock_tree_path``, ``max_clock_tree_path``) of all four clock
+       pins differ by at most 0.01 ps at each corner. The setup and hold
+       arcs of ``mpcp_time_i`` differ by up to 0.88 ps at SS, 0.58 ps at
+       TT and 0.45 ps at FF, the ``clk_core_i`` minimum period by 0.50 ps
+       at SS, and every other arc by at most 0.07 ps
+   * - ``ufr_func_CORNER.sdc``, ``ufr_shift_CORNER.sdc``
+     - The same budgets. The ``clk_core`` arrival that the budgets count
+       from moved by at most 0.6 ps (see `Port budgets`_), because the
+       register nearest the mean arrival is another one
+   * - ``ufr.gds``, ``ufr.v``, ``ufr_CORNER.spef``
+     - Changed by the 72 patch cells and the 139 rerouted nets
+   * - Lane and idle power reports
+     - The same figures but full-load cell power, 15.18 mW at TT and
+       12.52 mW at SS against 15.17 and 12.51 mW
+
+So you can take the ECO by replacing the GDS, netlist, SPEF, Liberty and
+constraint files of release 1.0 with those of 1.1, with no change to your
+floorplan, pin routing, power grid or clock tree. The port slacks of the
+block itself moved by at most 0.9 ps (`Port budgets`_).
 
 Views
 -----
@@ -230,7 +263,7 @@ counted positive:
      - Bounds
    * - ``clk_core`` to ``clk_ctrl``, setup slack
      - 146.2 ps
-     - 419.9 ps
+     - 419.8 ps
      - ``clk_ctrl_i`` early
    * - ``clk_core`` to ``clk_ctrl``, hold slack
      - 57.3 ps
@@ -471,12 +504,12 @@ from the clock edge at the input of the clock pin's driving cell:
      - FF early
      - FF late
    * - ``clk_core``
-     - 292.4 ps
-     - 340.8 ps
-     - 215.1 ps
-     - 249.2 ps
-     - 170.9 ps
-     - 197.4 ps
+     - 292.1 ps
+     - 341.1 ps
+     - 215.7 ps
+     - 248.7 ps
+     - 170.8 ps
+     - 197.5 ps
    * - ``clk_ctrl``
      - 308.5 ps
      - 348.7 ps
@@ -505,18 +538,18 @@ routed layout:
      - Setup at FF
      - Hold at FF
    * - ``pb_ready_i`` in
-     - 19.6 ps
-     - 61.6 ps
-     - 185.7 ps
-     - 28.2 ps
+     - 19.3 ps
+     - 61.3 ps
+     - 185.5 ps
+     - 28.1 ps
    * - ``mpcp_time_i`` in
-     - 137.3 ps
-     - 34.8 ps
-     - 274.9 ps
-     - 8.6 ps
+     - 137.5 ps
+     - 33.9 ps
+     - 275.1 ps
+     - 8.2 ps
 
 Clock-to-output from the edge at the clock pin's driving cell is 411.9 to
-581.2 ps at SS and 231.2 to 314.3 ps at FF on ``pb_*_o``, and 425.4 to
+581.1 ps at SS and 231.2 to 314.3 ps at FF on ``pb_*_o``, and 425.4 to
 567.7 ps at SS and 237.0 to 302.5 ps at FF on ``s_axil_*_o``.
 
 Power grid
@@ -530,15 +563,17 @@ x 4.656 um and 20 ``VSS`` straps from x 3.888 um, each net at a pitch of
 10.8 um. Every horizontal M8 strap of yours crosses all of them, so the
 pitch of your M8 straps sets how far the current runs along M7.
 
-With ideal supplies on those straps and the memories at their stated
-power (3.0 mW for a frame bank, 1.8 mW for an LLID table and 1.2 mW for a
-counter bank), the block's own static drop on the full-load workload at TT
-is 0.700% on ``VDD`` (4.90 mV) and 0.744% on ``VSS`` (5.21 mV), both worst
+With ideal supplies on those straps and the memories at the sign-off
+power (their Liberty power on the sustained run plus their stated power of
+3.0 mW for a frame bank, 1.8 mW for an LLID table and 1.2 mW for a counter
+bank, 115.5 mW in all), the block's own static drop on the sustained run
+at TT is 0.700% (4.90 mV) on ``VDD`` and 0.744% (5.21 mV) on ``VSS``, both worst
 at about x 108.3, y 250.3 um, at the north end of the straps beside the
 core clock pin. The limit is 3% per rail for the chip and the block
 together, because the two drops add, so your grid down to the M7 straps
 may drop at most 2.29% on ``VDD`` and 2.25% on ``VSS``. The drop
-rests on the memories' stated power and is an estimate.
+rests on the memories' typical-only view and stated power and is an
+estimate.
 
 Power
 -----
@@ -552,8 +587,8 @@ Power
      - Cells at SS
      - Memories
    * - Full load (both lanes at their peak rate)
-     - 15.17 mW
-     - 12.51 mW
+     - 15.18 mW
+     - 12.52 mW
      - 65.70 mW
    * - Idle (lane clocks running, no blocks)
      - 0.95 mW
@@ -568,10 +603,27 @@ lane trees, and the registers on the free clocks (the AXI4-Lite engine, the
 lane capture flops and FIFOs, the lane arbiter, the reset synchronizers and
 the gates' enables).
 
-The sign-off command puts the whole block at 129.0 mW at TT on the same
-full-load workload, 115.5 mW of it in the memories and 3.1 mW of it
-leakage. The memory figures rest on the memories' typical-only model and
-stated power, and are estimates.
+The memory column is the power of the 24 macros from their Liberty view
+alone, on the full-load window of the sustained run (2,317 to 12,317 ns).
+That view charges 1.345 pJ for each edge at a macro's clock pin and little
+for its other pins, so a macro's power follows its gated clock rather than
+its accesses: in that window the frame banks are clocked in every cycle
+(3.79 mW each) and the LLID tables and counter banks in 53% of the cycles
+(2.01 mW each), with 3.09 mW of leakage for all 24. The view is
+typical-only, so the SS column uses it too.
+
+The sign-off command puts the whole block at 129.0 mW at TT on the
+sustained run, 115.5 mW of it in the memories and 3.1 mW of it leakage. Its
+memory figure differs from the table for two reasons. It adds the
+memories' stated power (3.0 mW for a frame bank, 1.8 mW for an LLID table
+and 1.2 mW for a counter bank, 48.0 mW for the 24 macros) to their
+Liberty power. And it takes the Liberty power over the whole run, from 0
+to 16,045 ns with the reset, the table clear, the load and the drain after
+the traffic, in which the LLID tables and counter banks are clocked in 56%
+of the cycles, so it finds about 67.5 mW, 1.8 mW more than the table. Both
+figures are at TT with the same Liberty view of the memories. The memory
+figures rest on the memories' typical-only view and stated power, and are
+estimates.
 
 Scan
 ----
@@ -652,22 +704,22 @@ a tenth slower and shows the read-back failing on it.
      - FF layout
      - Apart
    * - ``pb_ready_i`` setup slack
-     - 19.6
-     - 19.6
-     - 0.0
-     - 184.6
-     - 185.7
-     - -1.1
+     - 19.3
+     - 19.3
+     - -0.1
+     - 184.5
+     - 185.5
+     - -1.0
    * - ``mpcp_time_i`` setup slack
+     - 137.7
      - 137.5
-     - 137.3
      - +0.2
-     - 274.9
-     - 274.9
-     - 0.0
+     - 275.1
+     - 275.1
+     - +0.1
    * - ``pb_*_o`` latest clock-to-output
      - 581.5
-     - 581.2
+     - 581.1
      - +0.3
      - 314.1
      - 314.3
@@ -722,23 +774,23 @@ a tenth slower and shows the read-back failing on it.
      - 71.8
      - -0.4
    * - ``pb_ready_i`` hold slack (shown only)
-     - 56.2
-     - 61.6
+     - 55.9
+     - 61.3
      - -5.4
-     - 25.5
-     - 28.2
+     - 25.4
+     - 28.1
      - -2.7
    * - ``mpcp_time_i`` hold slack (shown only)
-     - 34.6
-     - 34.8
-     - -0.1
-     - 8.5
-     - 8.6
+     - 33.7
+     - 33.9
+     - -0.2
+     - 8.0
+     - 8.2
      - -0.1
 
 All figures are in ps, and each figure above the two hold rows at the
 core inputs must agree within 5 ps. Every one does, so the check passes,
-with the setup slack of ``pb_ready_i`` at FF closest to the bound (1.1 ps
+with the setup slack of ``pb_ready_i`` at FF closest to the bound (1.0 ps
 apart). No output is driven from another output's net
 (``s_axil_awready_o`` has a buffer of its own), so the views time
 ``s_axil_*_o`` as the layout does. The views are pessimistic on hold at
@@ -748,12 +800,13 @@ shows without judging.
 Open items
 ----------
 
-- Sign-off: the whole sign-off of release 1.0 from a clean checkout
-  gives SIGNOFF PASS, and the release run gives SIGNOFF PASS, 29 checks
-  passed with the record check (see the Release 1.0 section of the
-  project overview). Four mutants of its draw survive; each only keeps a
-  clock gate open or a memory enabled while idle, which changes power
-  and nothing at the block's ports or in its views.
+- Sign-off: the whole sign-off of release 1.1 from a clean checkout
+  gives SIGNOFF PASS, and the release run gives SIGNOFF PASS (see the
+  Release 1.1 section of the project overview). Four mutants of its draw
+  survive. Three keep a memory enabled or the pipeline gate open while
+  idle, and the fourth removes the pipeline gate's hold, so that the gate
+  closes sooner after its last wake term. Each changes power and nothing
+  at the block's ports or in its views.
 - The views read hold at ``pb_ready_i`` up to 5.4 ps worse than the
   block's own timing at SS, which is pessimistic. Every other figure of
   the read-back agrees within 5 ps.
@@ -781,7 +834,7 @@ Open items
 Figures and their sources
 -------------------------
 
-Every figure is of release 1.0 (commit 26e7bc6, run 16), built from a
+Every figure is of release 1.1 (commit 7254925, run 21), built from a
 clean checkout. When the layout is rebuilt, refresh each group of figures
 from the run that the table names.
 
@@ -793,38 +846,38 @@ from the run that the table names.
      - Run and commit
      - Where to read them
    * - Pins, supply straps, outline, scan chains
-     - Hand-off of run 16
+     - Hand-off of run 21
      - ``ufr.lef``, ``ufr_scan_chains.txt``
    * - Insertion delay, clock pin load
-     - Hand-off of run 16
+     - Hand-off of run 21
      - ``min_clock_tree_path``, ``max_clock_tree_path`` and
        ``capacitance`` of each clock pin in ``ufr_CORNER.lib``
    * - Budgets' arrivals
-     - Hand-off of run 16
+     - Hand-off of run 21
      - Header of ``ufr_MODE_CORNER.sdc``, and the "budgets count from"
        lines of ``build/pnr/handoff_MODE_CORNER.log``
    * - Port slack, clock-to-output, crossing slack, read-back
-     - ``make check-handoff`` in run 16
+     - ``make check-handoff`` in run 21
      - ``build/checks/logs/handoff_layout_SS.log`` and ``_FF.log``
        (figures ``handoff_layout_*``), ``handoff_readback_SS.log`` and
        ``_FF.log`` (figures ``handoff_views_*``)
    * - Lane window, lane insertion and spread
-     - Lane report of run 16
+     - Lane report of run 21
      - ``lane_report_SS.txt``, ``lane_report_FF.txt`` (from
        ``build/checks/logs/lane_report_*.log``)
    * - Core insertion and skew against the targets
-     - Clock report of run 16
+     - Clock report of run 21
      - ``build/checks/logs/clock_report_SS.log`` and ``_FF.log``
    * - Idle and full-load cell power, registers stopped in idle, memory
        power of the check
-     - Idle power check of run 16
+     - Idle power check of run 21
      - ``idle_power_TT.txt``, ``idle_power_SS.txt`` (from
        ``build/checks/logs/idle_power_*.log``)
    * - IR drop per rail, total power, macro power, leakage, sign-off
        verdict
-     - Sign-off command in run 16
+     - Sign-off command in run 21
      - ``report.json`` of the sign-off run, checks ``ir``, ``power``,
        ``clocks`` and ``mutants``
 
-The manifest names commit 26e7bc6 for every file, with no file of the
+The manifest names commit 7254925 for every file, with no file of the
 checkout changed by the build.

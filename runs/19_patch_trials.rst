@@ -6,11 +6,11 @@ as a functional patch on the routed database of release 1.0, so that the
 chip keeps that release's outline, pins, clock trees and placement. These
 trials ran the patch stage (``flow/patch.tcl``) by hand, with 4 threads,
 on a copy of ``6_eco.odb`` from the release 1.0 build of commit 26e7bc6,
-while the stage was being written. The scripts were not yet committed; the
-committed stage is that of the fourth trial with one change, noted below.
+while the stage was being written. The scripts were not yet committed; the committed stage (63ee41e) is
+that of the fourth trial with one change, noted below.
 
 The patch netlist is ``flow/eco/ufr_cause_patch.sv`` synthesized alone:
-72 cells (22 inverters, the rest AND, OR, AO, OA and NAND gates), 5.89 um2.
+72 cells (23 inverters, the rest AND, OR, NAND, AO, OA and OAI gates), 5.89 um2.
 It takes the old next state of the three ``u_block_dec.s1_cause_o``
 registers from their D nets, and 56 inverted register outputs of the lane
 arbiter and the block decoder's port state. On 1.0 the D pins had 89.3 to
