@@ -76,6 +76,11 @@ The frozen check's figures were 72 cells added, 0 removed, 0 resized,
 (FF), power 129.03 mW and IR drop 0.74% (5.21 mV). The mutant check drew
 the same four survivors as release 1.0 (10, 16, 18, 21).
 
+Later, in the same build, ``make equiv-layout`` proved the patched
+netlist equal to the 1.1 RTL (``Verdict: EQUIVALENT (exit 0)``), and
+``make check-base-bad`` showed the base comparison failing on a base with
+the fixed block decoder (``rtl/ufr_block_dec.sv: FAILED``).
+
 This build ran the bench of release 1.0, without the cut-frame cases, so
 its bench, coverage, gate-level and mutant results are not those of
 release 1.1. An earlier partial run (``--only

@@ -22,3 +22,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 18_cut_frame_cases,af06a3d,bench,,,,,,,cut-frame cases in the errors run: fail on the release 1.0 RTL with 14 counter mismatches (DROP_CUT 0 for 1 and more); pass on the fixed RTL with coverage 99.8/98.2 and mutants 26 of 30; bench 36.1 s
 19_patch_trials,63ee41e,patch,,,,,0,,patch stage by hand on 1.0's routed database before commit: trial 1 rerouted 17 untouched nets; trial 2 shut in a pin (DRT-0073); trial 3 left 7 markers; trial 4 with held wires and moves: 72 cells added; 0 moved; 139 nets rerouted; 0 markers
 20_patch_build,63ee41e,signoff,17.3,0,4.3,0,0,,working tree with the 1.0 bench: check-base 27 of 27 equal to 1.0; patch 72 added 0 moved 139 rerouted; eco nothing to fix; SIGNOFF PASS 30 passed with frozen; 63 min
+21_release_signoff,7254925,signoff,17.3,0,4.3,0,0,,release 1.1 from a clean checkout: SIGNOFF PASS; 30 passed with frozen (72 added; 0 moved; 139 rerouted); check-base equal to 1.0; make checks and read-back pass; record 18 of 18 (csv unchanged); first attempt on f57e2e1 failed size/equiv/gatesim/record (no synthesized netlist); 121 min
+22_release_run,7254925,signoff,17.3,0,4.3,0,0,,--release on the run 21 build: SIGNOFF PASS; 30 passed; record 18 of 18 (csv not renewed); frozen passes; mutants 26 of 30; release 1.1; 60 min

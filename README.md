@@ -9,18 +9,18 @@ on a 128-bit valid/ready interface. It is one flat block in ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (commit «C11»), the
+The picture is the routed layout of release 1.1 (commit 7254925), the
 layout of release 1.0 with the drop cause patch placed and routed on it,
 with its M4 and M5 wiring, drawn by `make picture` (flow/picture.tcl,
 reduced for this page): frame banks on the south edge, LLID tables and
 counter banks in the north-east, lane pins on the west edge, stream pins
 on the east edge.
 
-**Status: signed off.** Release 1.1 is commit «C11». It fixes the drop
+**Status: signed off.** Release 1.1 is commit 7254925. It fixes the drop
 cause of a frame cut by a block whose own state would drop it, as a
 functional ECO on the routed layout of release 1.0, with 1.0's outline,
 pins, clock trees and placement kept. `make signoff` from a clean
-checkout of it (run 21) gives SIGNOFF PASS: «N21» checks pass and none is
+checkout of it (run 21) gives SIGNOFF PASS: 30 checks pass and none is
 open, the frozen check among them, and the project's own measurements
 (`make checks`) and the hand-off read-back pass. The release run on that
 build (run 22, `--release`) gives SIGNOFF PASS. What is closed, what is
@@ -35,31 +35,33 @@ project's own measurements (`make checks`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | 709 ps, slack >= 0 | +19.9 ps (sign-off, func SS, pb_ready_i to the stream register); +21.1 ps at SS by the flow | 16_release_signoff, 26e7bc6 |
-| Hold, both modes, every corner | slack >= 0 | +4.3 ps (sign-off, FF); +5.3 ps at FF by the flow | 16_release_signoff, 26e7bc6 |
-| Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | 16_release_signoff, 26e7bc6 |
-| Lane clock insertion to the capture flops | <= 150 ps | 121.7 / 127.3 ps rise, 130.7 / 135.0 ps fall at SS (lane 0 / 1) | lane report in 16_release_signoff, 26e7bc6 |
-| Lane capture-flop spread | <= 25 ps | 14.8 / 7.8 ps at SS | lane report in 16_release_signoff, 26e7bc6 |
-| Lane window slack at SS, setup / hold | >= 0 | +83.7 / +36.5 ps lane 0, +91.1 / +32.4 ps lane 1 | lane report in 16_release_signoff, 26e7bc6 |
-| Lane window slack at FF, setup / hold | >= 0 | +95.9 / +74.8 ps lane 0, +101.3 / +71.8 ps lane 1 | lane report in 16_release_signoff, 26e7bc6 |
-| Core clock insertion delay | <= 380 ps | 360.2 ps at SS, 209.5 ps at FF (latest register) | clock report in 16_release_signoff, 26e7bc6 |
-| Core clock skew | <= 60 ps | 52.8 ps at SS, 34.9 ps at FF | clock report in 16_release_signoff, 26e7bc6 |
-| Control clock against core | edge-aligned | control registers at 349.3 ps, +7.9 ps from the core's mean at SS; sign-off clocks check passes | clock report in 16_release_signoff, 26e7bc6 |
-| Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained` in 16_release_signoff, 26e7bc6 |
-| First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule; at most 19.1 from the lane pins in the bench (bound 20), also after long idle periods (`gaps`) | bench `sustained` and `gaps` in 16_release_signoff, 26e7bc6 |
-| Utilization at the floorplan | 63% | 62.9% at RTL freeze, when the outline was frozen; 62.1% in the same outline now | floorplan check in 16_release_signoff, 26e7bc6 |
-| Core aspect | 1.2 tall to 1 wide | 1.198 (core 207.36 x 248.40 um, frozen) | floorplan check in 16_release_signoff, 26e7bc6 |
-| Die area (locked goal) | at most 53,500 um2 | 53,496 um2 (die 211.68 x 252.72 um) | 16_release_signoff, 26e7bc6 |
-| Routed cells (no taps or fill) | about 85,000 planned (an estimate), at most 170,000 | 76,885 | flow in 16_release_signoff, 26e7bc6 |
-| SRAM macros | 24 | 24 | 16_release_signoff, 26e7bc6 |
-| Router violations | 0 | 0; sign-off routing, drc and lvs pass | 16_release_signoff, 26e7bc6 |
-| SLVT share | at most 25% | 0% of the routed cells | SLVT share check in 16_release_signoff, 26e7bc6 |
-| Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check in 16_release_signoff, 26e7bc6 |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.2% branches | 16_release_signoff, 26e7bc6 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 18 of 20 (90%) | 16_release_signoff, 26e7bc6 |
-| Idle standard-cell power | at most 15% of full load | 6.3% at TT (0.95 of 15.17 mW); 9.5% at SS (1.19 of 12.51 mW) | idle power check in 16_release_signoff, 26e7bc6 |
-| Static IR drop | at most 3% per rail | 0.70% on VDD (4.9 mV), 0.74% on VSS (5.21 mV) | 16_release_signoff, 26e7bc6 |
-| Signal layers | M1 to M7 | routed on M1 to M7 | 16_release_signoff, 26e7bc6 |
+| Setup, both modes, every corner | 709 ps, slack >= 0 | +17.3 ps (sign-off, func SS, pb_ready_i to the stream register); +21.1 ps at SS by the flow | 21_release_signoff, 7254925 |
+| Hold, both modes, every corner | slack >= 0 | +4.3 ps (sign-off, FF); +4.9 ps at FF by the flow | 21_release_signoff, 7254925 |
+| Uncertainty | setup 21 ps, hold 8 ps | in both mode constraints; sdc check passes | 21_release_signoff, 7254925 |
+| Lane clock insertion to the capture flops | <= 150 ps | 121.7 / 127.3 ps rise, 130.7 / 135.0 ps fall at SS (lane 0 / 1) | lane report in 21_release_signoff, 7254925 |
+| Lane capture-flop spread | <= 25 ps | 14.8 / 7.8 ps at SS | lane report in 21_release_signoff, 7254925 |
+| Lane window slack at SS, setup / hold | >= 0 | +83.7 / +36.5 ps lane 0, +91.1 / +32.4 ps lane 1 | lane report in 21_release_signoff, 7254925 |
+| Lane window slack at FF, setup / hold | >= 0 | +95.9 / +74.8 ps lane 0, +101.3 / +71.8 ps lane 1 | lane report in 21_release_signoff, 7254925 |
+| Core clock insertion delay | <= 380 ps | 360.2 ps at SS, 209.5 ps at FF (latest register) | clock report in 21_release_signoff, 7254925 |
+| Core clock skew | <= 60 ps | 52.8 ps at SS, 34.9 ps at FF | clock report in 21_release_signoff, 7254925 |
+| Control clock against core | edge-aligned | control registers at 349.3 ps, +7.9 ps from the core's mean at SS; sign-off clocks check passes | clock report in 21_release_signoff, 7254925 |
+| Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained` in 21_release_signoff, 7254925 |
+| First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule, 10 or 11 when the port's next frame writes its bank in the drain's start cycle (interface specification); at most 19.1 from the lane pins in the bench (bound 20), also after long idle periods (`gaps`) | bench `sustained` and `gaps` in 21_release_signoff, 7254925 |
+| Utilization at the floorplan | 63% | 62.9% at RTL freeze, when the outline was frozen; 62.1% in the same outline now | floorplan check in 21_release_signoff, 7254925 |
+| Core aspect | 1.2 tall to 1 wide | 1.198 (core 207.36 x 248.40 um, frozen) | floorplan check in 21_release_signoff, 7254925 |
+| Die area (locked goal) | at most 53,500 um2 | 53,496 um2 (die 211.68 x 252.72 um) | 21_release_signoff, 7254925 |
+| Routed cells (no taps or fill) | about 85,000 planned (an estimate), at most 170,000 | 76,957 (76,885 of release 1.0 and 72 patch cells) | flow in 21_release_signoff, 7254925 |
+| SRAM macros | 24 | 24 | 21_release_signoff, 7254925 |
+| Router violations | 0 | 0; sign-off routing, drc and lvs pass | 21_release_signoff, 7254925 |
+| Kept from release 1.0 (frozen check) | ports, pins, pin order, outline, clock trees, placement | all kept: 72 cells added, 0 removed, 0 resized, 0 moved, 139 nets rerouted | 21_release_signoff, 7254925 |
+| SLVT share | at most 25% | 0% of the routed cells | SLVT share check in 21_release_signoff, 7254925 |
+| Four-state reset check | no control output unknown | 0 unknown samples, RTL and synthesized netlist | xreset check in 21_release_signoff, 7254925 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.2% branches | 21_release_signoff, 7254925 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); control 18 of 20 (90%) | 21_release_signoff, 7254925 |
+| Idle standard-cell power | at most 15% of full load | 6.3% at TT (0.95 of 15.18 mW); 9.5% at SS (1.19 of 12.52 mW) | idle power check in 21_release_signoff, 7254925 |
+| Static IR drop | at most 3% per rail | 0.70% on VDD (4.9 mV), 0.74% on VSS (5.21 mV) | 21_release_signoff, 7254925 |
+| Power at TT (sustained run) | none set | 129.0 mW, 115.5 mW of it in the memories (Liberty and stated power) | 21_release_signoff, 7254925 |
+| Signal layers | M1 to M7 | routed on M1 to M7 | 21_release_signoff, 7254925 |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -77,7 +79,7 @@ rebuilds and compares with 1.0 (`make check-base`, runs 20 and 21); the
 frozen check passes against it with no base cell moved or removed, and
 the equivalence and RTL checks prove the patched netlist. Closed in
 release 1.0 and still holding: the root clock gates bring idle power to
-«IDLE» of full load at TT; the ECO stage runs after routing in every
+6.3% of full load at TT; the ECO stage runs after routing in every
 build; the hand-off views are built and read back within 5 ps.
 
 Open, and known weaknesses:
@@ -85,8 +87,8 @@ Open, and known weaknesses:
 - Four mutants of the sign-off draw survive (runs 16 and 21). Survivors
   10 and 16 keep a memory enabled while idle, and survivor 18 holds a
   wake term of the pipeline gate at 1, so that the gate stays open in
-  idle. Survivor 21 removes the
-  pipeline gate's four-cycle hold, so that gate, and the register file's
+  idle. Survivor 21 removes the pipeline gate's four-cycle hold, so that
+  gate, and the register file's
   gate behind it, closes in the cycle after the last wake term falls. No
   register of the pipeline group takes data without a wake term in the
   cycle before, so no case needs the hold, and the mutant only lowers
@@ -94,13 +96,13 @@ Open, and known weaknesses:
   at the ports can catch it, and the idle power check, whose bar is the
   whole block's 15%, was not shown to fail on survivors 10, 16 and 18.
   The mutant check passes with 26 of 30 (bar 85%).
-- The bench takes about 36 s of the 40 s that the bench check allows,
-  70% of it in the counter saturation flood that catches mutant 14. On a
-  loaded machine the bench check can read over 40 s, which it notes
-  without failing (run 18).
+- The bench is under the bench check's 40 s only on a lightly loaded
+  machine: 36.1 s in run 18, 43 s in run 21 with the other checks beside
+  it, which the check notes without failing. 70% of it is the counter
+  saturation flood, which alone catches mutant 14, so it stays.
 - No bench check times the 10- and 11-cycle first-beat cases of
   back-to-back frames that the interface specification now gives.
-- The starting utilization is «UTIL», below the requirements' 63%,
+- The starting utilization is 62.1%, below the requirements' 63%,
   because the outline frozen at RTL freeze (62.9% then) is kept; the
   utilization check passes within its 1% band.
 - The memories have a typical-only timing view with a 10% derate, and
@@ -109,21 +111,21 @@ Open, and known weaknesses:
   Power).
 - The kit has no LVS deck: the sign-off lvs check traces the GDS's metal
   and vias to the cells' pins and extracts no device. Its DRC deck ran on
-  115 of the die's 572 windows, and «DRCMARK» markers in 13 rules that
+  115 of the die's 572 windows, and 69,401 markers in 13 rules that
   stock blocks also break are not judged.
 
 ## Release 1.1
 
-Release 1.1 is commit «C11». Its figures are those of the table above.
+Release 1.1 is commit 7254925. Its figures are those of the table above.
 From a fresh clone of that commit with an empty build folder and an empty
 home folder, `make signoff SIGNOFF_FLAGS="-j 6" THREADS=8` rebuilt
-everything in «T21» minutes: the base from the RTL of release 1.0, which
+everything in 121 minutes: the base from the RTL of release 1.0, which
 `make check-base` found equal to 1.0 in its RTL, netlists, DEF and LEF,
 then the patch, the sign-off command, `make checks` and the hand-off with
 its read-back (run 21). Then `signoff run signoff/ufr.toml --release
 --out build/signoff/release -j 6` on that build gave SIGNOFF PASS (run
 22). The hand-off views are in `build/handoff` after `make handoff`, with
-`manifest.txt` naming commit «C11»; `doc/integration.rst` (ECO from
+`manifest.txt` naming commit 7254925; `doc/integration.rst` (ECO from
 release 1.0) lists what changed for the chip and what is equal to 1.0.
 
 ## Release 1.0
@@ -140,8 +142,8 @@ Then `signoff run signoff/ufr.toml --release --out build/signoff/release
 -j 6` on that build gave SIGNOFF PASS, 29 checks passed with the record
 check (run 17). The hand-off views of the release are in `build/handoff`
 after `make handoff`, with `manifest.txt` naming commit 26e7bc6 and the
-SHA-256 of each file; `doc/integration.rst` describes them for the
-chip's top-level owner.
+SHA-256 of each file. `doc/integration.rst` now describes the views of
+1.1, and its ECO section what differs from 1.0.
 
 An earlier attempt (runs 12 and 13) was made on a commit that was lost
 before it landed; its bench lacked the counter saturation step, and its
