@@ -1,6 +1,7 @@
 # Slow and fast corners
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # Take the fast views beside the slow ones, and the memories' only view in both
 set fast_libs {}

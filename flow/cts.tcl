@@ -399,8 +399,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_stage tree
 
-# Repair setup at the slow corner and hold at the fast one
+# Repair setup at the slow corner, give SLVT to the paths that still need
+# it where the grade's settings allow (vt_swap.tcl), and repair hold at the
+# fast one
 repair_timing -setup -setup_margin 5
+slvt_swap cts 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -152,6 +152,7 @@ if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before
 }
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} {
   repair_timing -setup -setup_margin 5
+  slvt_swap eco 0
 }
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < 0} {
   repair_timing -hold -hold_margin 5

@@ -299,4 +299,61 @@ foreach pin {scan_en_i scan_mode_i} {
 }
 place_pins -hor_layers M4 -ver_layers M5 {*}$excludes
 
+# Take every signal pin from an earlier layout, when PIN_DEF names one, so
+# that a layout of another netlist keeps that layout's pins and their order
+# exactly: the same layer, shape, place and status for each port
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set in [open $def_file]
+  set text [read $in]
+  close $in
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+    error "$def_file: no units, or units other than the layout's"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "$def_file: no PINS section"
+  }
+  set pins {}
+  foreach statement [split [string map {" ;\n" "\x01"} $section] "\x01"] {
+    if {![regexp {^\s*- (\S+) \+ NET} $statement -> name] || [string match "*+ SPECIAL*" $statement]} {
+      continue
+    }
+    set layers [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement]
+    if {[llength $layers] != 6 \
+        || ![regexp {\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) N$} [string trimright $statement " ;\n"] -> status x y]} {
+      error "$def_file: pin $name is not one box placed north"
+    }
+    lassign $layers -> layer x1 y1 x2 y2
+    dict set pins $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] $status]
+  }
+  set copied 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $pins $name]} {
+      error "$def_file has no pin $name"
+    }
+    lassign [dict get $pins $name] layer x1 y1 x2 y2 status
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus [dict get {FIXED FIRM PLACED PLACED} $status]
+    dict unset pins $name
+    incr copied
+  }
+  if {[dict size $pins] > 0} {
+    error "$def_file has pins that the netlist lacks: [dict keys $pins]"
+  }
+  puts "pins copied from $def_file: $copied"
+}
+
+if {[info exists ::env(PIN_DEF)]} {
+  copy_pins $::env(PIN_DEF)
+}
+
 save_stage 1_floorplan

@@ -6,7 +6,11 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set stem [dict get {slow SS typical TT fast FF} $corner]
 set views_dir $results_dir/views
-set source_file $repo_dir/constraints/ufr_$mode.sdc
+set sdc_stem ufr
+if {[info exists ::env(SDC_STEM)]} {
+  set sdc_stem $::env(SDC_STEM)
+}
+set source_file $repo_dir/constraints/${sdc_stem}_$mode.sdc
 set out_file $views_dir/ufr_${mode}_$corner.sdc
 
 # Read the corner's views and the routed netlist with its parasitics
@@ -193,7 +197,7 @@ if {[info exists ::env(HANDOFF_COMMIT)]} {
 set out [open $out_file w]
 puts $out "# Hand-off constraints, $mode mode, $corner corner ($stem)"
 puts $out ""
-puts $out "# Written at commit $commit from constraints/ufr_$mode.sdc for the routed"
+puts $out "# Written at commit $commit from constraints/${sdc_stem}_$mode.sdc for the routed"
 puts $out "# layout, with the port budgets resolved against the clock arrivals of this"
 puts $out "# corner. Use it with the timing views of the same corner. Constraints on"
 puts $out "# cells inside the block are left out, since the views already hold their"

@@ -16,6 +16,7 @@ report_trees
 
 # Repair on the global routes, then route the changed nets again
 repair_timing -setup -setup_margin 5
+slvt_swap groute 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

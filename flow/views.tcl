@@ -26,7 +26,11 @@ if {$mode eq "func"} {
 
 # Read the mode's constraints with the trees built
 set ::clock_tree_built 1
-set sdc_file $repo_dir/constraints/ufr_$mode.sdc
+set sdc_stem ufr
+if {[info exists ::env(SDC_STEM)]} {
+  set sdc_stem $::env(SDC_STEM)
+}
+set sdc_file $repo_dir/constraints/${sdc_stem}_$mode.sdc
 
 # Write the shift mode's constraints as the timer resolved them
 if {$mode eq "shift"} {
