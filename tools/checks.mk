@@ -14,7 +14,7 @@ ACTIVITY_TB   := tb/power/ufr_activity_tb.sv
 ACTIVITY_DIR  := $(CHECKS_DIR)/activity
 
 # An empty LAYOUT_SPEF on the command line estimates parasitics from placement
-check_env = CHECK_COMMIT=$(CHECK_COMMIT) FLOW_HOME=$(FLOW_HOME) \
+check_env = CHECK_COMMIT=$(CHECK_COMMIT) FLOW_HOME=$(FLOW_HOME) LAYOUT_SDC=$(FUNC_SDC) \
   $(if $(filter undefined,$(origin LAYOUT_SPEF)),,LAYOUT_SPEF="$(LAYOUT_SPEF)")
 check_session = openroad -exit -no_init -threads $(CHECK_THREADS)
 check_lines = grep --line-buffered -E '^(PASS|FAIL|note|figure|reading|lane|clk_|idle|full|highest|cells|core|utilization|  )'
@@ -154,6 +154,9 @@ check-clocks-bad:
 
 # Idle power
 
+# The activity runs take the core clock period of the grade's design
+# description, as the sign-off's bench runs do
+
 # Run one test of the testbench on a netlist and dump the window that the
 # test prints: netlist, models, test, dump folder. The first run finds the
 # window and the second dumps it, with the same seed.
@@ -161,14 +164,15 @@ define activity_run
 	@mkdir -p $(4)
 	@echo "activity: test $(3) on $(1)"
 	poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top ufr_activity_tb --seed $(SEED) \
-	  $(2) $(1) $(MEMORY_MODELS) $(BENCH_FILES) $(ACTIVITY_TB) +test=$(3) > $(4)/$(3).log 2>&1 || true
+	  $(2) $(1) $(MEMORY_MODELS) $(BENCH_FILES) $(ACTIVITY_TB) +test=$(3) +period_ns=$(CORE_PERIOD) \
+	  > $(4)/$(3).log 2>&1 || true
 	@grep -E '^(FIGURE window|BENCH)' $(4)/$(3).log
 	@grep -q '^BENCH PASS' $(4)/$(3).log || echo "note  the testbench did not pass test $(3) on $(1)"
 	from=$$(awk '/^FIGURE window_start_ns/{print $$3}' $(4)/$(3).log); \
 	to=$$(awk '/^FIGURE window_end_ns/{print $$3}' $(4)/$(3).log); \
 	[ -n "$$from" ] && [ -n "$$to" ] || { echo "activity: no window in $(4)/$(3).log"; exit 1; }; \
 	poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps --top ufr_activity_tb --seed $(SEED) \
-	  $(2) $(1) $(MEMORY_MODELS) $(BENCH_FILES) $(ACTIVITY_TB) +test=$(3) \
+	  $(2) $(1) $(MEMORY_MODELS) $(BENCH_FILES) $(ACTIVITY_TB) +test=$(3) +period_ns=$(CORE_PERIOD) \
 	  +dump_file=$(4)/$(3).vcd +dump_from_ns=$$from +dump_to_ns=$$to > $(4)/$(3)_dump.log 2>&1
 	@grep -E '^activity' $(4)/$(3)_dump.log
 	gzip -f -1 $(4)/$(3).vcd

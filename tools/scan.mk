@@ -1,8 +1,8 @@
 # Scan shift simulation
 
 SCAN_DIR     ?= $(BUILD)/scan
-SCAN_NETLIST ?= $(BASE_DIR)/4_place.v
-SCAN_CHAINS  ?= $(BASE_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(STAGE_DIR)/4_place.v
+SCAN_CHAINS  ?= $(STAGE_DIR)/scan_chains.txt
 SCAN_LIBS    := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 SCAN_MODELS  := $(SCAN_DIR)/cells.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v $(wildcard tb/models/*.v)
 SCAN_BENCH   := tb/scan/ufr_scan_tb.sv

@@ -41,7 +41,13 @@ set clock_gates [get_cells -filter "ref_name == ICGx1_ASAP7_75t_L" *]
 set_dont_touch $clock_gates
 puts "synth: [llength $clock_gates] clock gates kept"
 
-read_sdc -read_dir /opt/signoff constraints/ufr_func.sdc
+# Read the functional constraints, or those of another grade that SYN_SDC names
+set sdc_file constraints/ufr_func.sdc
+if {[info exists env(SYN_SDC)]} {
+  set sdc_file $env(SYN_SDC)
+}
+puts "synth: constraints $sdc_file"
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Give every clock a latency of zero, so that port budgets count from the
 # edge at the registers as at sign-off, where they refer to the mean clock

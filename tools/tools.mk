@@ -5,10 +5,30 @@ ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 DESC_ENTRIES  ?= 24
 SEED          ?= 1
 
-SYN_DIR  := $(BUILD)/syn
-BASE_DIR := $(BUILD)/base
-PNR_DIR  := $(BUILD)/pnr
-ECO_DIR  := $(BUILD)/eco
+# Release 1.1: its base (the layout of release 1.0) and the patch on it
+SYN_1410_DIR := $(BUILD)/syn
+BASE_DIR     := $(BUILD)/base
+PNR_1410_DIR := $(BUILD)/pnr
+ECO_DIR      := $(BUILD)/eco
+
+# The 1.5 GHz grade
+SYN_1500_DIR := $(BUILD)/g1500/syn
+PNR_1500_DIR := $(BUILD)/g1500/pnr
+
+# The grade that GRADE selects: its synthesis, its last layout stages, the
+# folder where its layout runs from the floorplan, and the layout that the
+# sign-off's frozen check compares it with
+ifeq ($(GRADE),1500)
+SYN_DIR      := $(SYN_1500_DIR)
+PNR_DIR      := $(PNR_1500_DIR)
+STAGE_DIR    := $(PNR_1500_DIR)
+FROZEN_START := $(PNR_1410_DIR)/final.def
+else
+SYN_DIR      := $(SYN_1410_DIR)
+PNR_DIR      := $(PNR_1410_DIR)
+STAGE_DIR    := $(BASE_DIR)
+FROZEN_START := $(BASE_DIR)/final.def
+endif
 SIM_DIR := $(BUILD)/sim
 
 .PHONY: synth synth-small equiv equiv-layout FORCE
@@ -34,30 +54,45 @@ SYN_INPUTS := $(RTL_FILES) $(SYN_SCRIPT) constraints/ufr_func.sdc /opt/signoff/s
 synth: $(SYN_DIR)/ufr.v
 
 # Synthesize at the smallest accepted queue depth, for the size comparison
-synth-small: $(SYN_DIR)/desc8/run/ufr.v
+synth-small: $(SYN_1410_DIR)/desc8/run/ufr.v
 
-$(SYN_DIR)/ufr.v: $(SYN_DIR)/run/ufr.v
+$(SYN_1410_DIR)/ufr.v: $(SYN_1410_DIR)/run/ufr.v
 	cp -p $< $@
 
-$(SYN_DIR)/inputs.sha256: FORCE
+$(SYN_1410_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(SYN_INPUTS),DESC_ENTRIES=$(DESC_ENTRIES))
 
-$(SYN_DIR)/run/ufr.v: $(SYN_DIR)/inputs.sha256
+$(SYN_1410_DIR)/run/ufr.v: $(SYN_1410_DIR)/inputs.sha256
 	@echo "synth: DESC_ENTRIES=$(DESC_ENTRIES), $(THREADS) threads"
-	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_DIR)/run.json \
-	  $(SYN_SCRIPT) $(SYN_DIR)/run $(DESC_ENTRIES) $(THREADS) $(RTL_FILES) \
-	  2>&1 | tee $(SYN_DIR)/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_1410_DIR)/run.json \
+	  $(SYN_SCRIPT) $(SYN_1410_DIR)/run $(DESC_ENTRIES) $(THREADS) $(RTL_FILES) \
+	  2>&1 | tee $(SYN_1410_DIR)/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
 
-.PRECIOUS: $(SYN_DIR)/desc%/inputs.sha256 $(SYN_DIR)/desc%/run/ufr.v
+.PRECIOUS: $(SYN_1410_DIR)/desc%/inputs.sha256 $(SYN_1410_DIR)/desc%/run/ufr.v
 
-$(SYN_DIR)/desc%/inputs.sha256: FORCE
+$(SYN_1410_DIR)/desc%/inputs.sha256: FORCE
 	$(call content_stamp,$(SYN_INPUTS),DESC_ENTRIES=$*)
 
-$(SYN_DIR)/desc%/run/ufr.v: $(SYN_DIR)/desc%/inputs.sha256
+$(SYN_1410_DIR)/desc%/run/ufr.v: $(SYN_1410_DIR)/desc%/inputs.sha256
 	@echo "synth: DESC_ENTRIES=$*, $(THREADS) threads"
-	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_DIR)/desc$*/run.json \
-	  $(SYN_SCRIPT) $(SYN_DIR)/desc$*/run $* $(THREADS) $(RTL_FILES) \
-	  2>&1 | tee $(SYN_DIR)/desc$*/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_1410_DIR)/desc$*/run.json \
+	  $(SYN_SCRIPT) $(SYN_1410_DIR)/desc$*/run $* $(THREADS) $(RTL_FILES) \
+	  2>&1 | tee $(SYN_1410_DIR)/desc$*/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
+
+# Synthesize the RTL at the 1.5 GHz grade's clocks
+SYN_1500_SDC := constraints/ufr_1500_func.sdc
+
+$(SYN_1500_DIR)/ufr.v: $(SYN_1500_DIR)/run/ufr.v
+	cp -p $< $@
+
+$(SYN_1500_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SYN_SCRIPT) $(SYN_1500_SDC) /opt/signoff/sdc.tcl,DESC_ENTRIES=$(DESC_ENTRIES) SYN_SDC=$(SYN_1500_SDC))
+
+$(SYN_1500_DIR)/run/ufr.v: $(SYN_1500_DIR)/inputs.sha256
+	@echo "synth: 1.5 GHz grade, DESC_ENTRIES=$(DESC_ENTRIES), $(THREADS) threads"
+	SYN_SDC=$(SYN_1500_SDC) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_1500_DIR)/run.json \
+	  $(SYN_SCRIPT) $(SYN_1500_DIR)/run $(DESC_ENTRIES) $(THREADS) $(RTL_FILES) \
+	  2>&1 | tee $(SYN_1500_DIR)/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
 
 # Synthesize the RTL of release 1.0, which the base layout is built from
 BASE_SYN_DIR := $(BASE_DIR)/syn
@@ -161,11 +196,11 @@ LAYOUT_COMMON := flow/common.tcl constraints/ufr_flow.sdc constraints/ufr_func.s
 
 # Files that a stage sources beside its own script
 LAYOUT_EXTRA_place  := flow/scan_stitch.tcl
-LAYOUT_EXTRA_cts    := flow/corners.tcl
-LAYOUT_EXTRA_route  := flow/corners.tcl
-LAYOUT_EXTRA_patch  := flow/corners.tcl flow/changes.tcl
-LAYOUT_EXTRA_eco    := flow/corners.tcl flow/changes.tcl
-LAYOUT_EXTRA_finish := flow/corners.tcl
+LAYOUT_EXTRA_cts    := flow/corners.tcl flow/vt_swap.tcl
+LAYOUT_EXTRA_route  := flow/corners.tcl flow/vt_swap.tcl
+LAYOUT_EXTRA_patch  := flow/corners.tcl flow/vt_swap.tcl flow/changes.tcl
+LAYOUT_EXTRA_eco    := flow/corners.tcl flow/vt_swap.tcl flow/changes.tcl
+LAYOUT_EXTRA_finish := flow/corners.tcl flow/vt_swap.tcl
 
 # Run a stage: script, result, inputs, results folder, netlist, further settings
 define layout_stage
@@ -190,17 +225,21 @@ $(foreach stage,$(BASE_STAGES),\
   $(eval layout_previous = $(BASE_DIR)/$(word 2,$(subst :, ,$(stage))).odb))
 
 # Release: the functional patch on the routed base, the repair and the fill
-$(eval $(call layout_stage,patch,6_patch,$(BASE_DIR)/6_eco.odb $(PATCH_NETLIST),$(PNR_DIR),$(BASE_DIR)/syn/ufr.v,\
+$(eval $(call layout_stage,patch,6_patch,$(BASE_DIR)/6_eco.odb $(PATCH_NETLIST),$(PNR_1410_DIR),$(BASE_DIR)/syn/ufr.v,\
   BASE_DB=$(BASE_DIR)/6_eco.odb PATCH_NETLIST=$(PATCH_NETLIST)))
-$(eval $(call layout_stage,eco,6_eco,$(PNR_DIR)/6_patch.odb,$(PNR_DIR),$(BASE_DIR)/syn/ufr.v,ECO_INPUT=6_patch))
-$(eval $(call layout_stage,finish,final,$(PNR_DIR)/6_eco.odb,$(PNR_DIR),$(BASE_DIR)/syn/ufr.v))
+$(eval $(call layout_stage,eco,6_eco,$(PNR_1410_DIR)/6_patch.odb,$(PNR_1410_DIR),$(BASE_DIR)/syn/ufr.v,ECO_INPUT=6_patch))
+$(eval $(call layout_stage,finish,final,$(PNR_1410_DIR)/6_eco.odb,$(PNR_1410_DIR),$(BASE_DIR)/syn/ufr.v))
+
+# The 1.5 GHz grade: its netlist through every stage, in the outline of the
+# floorplan script and with the pins of release 1.1's layout
+include tools/grade.mk
 
 # The scan, placement and final stages also write a DEF beside their
 # database, the final stage also the netlist and the abstract
 $(BASE_DIR)/3_scan.def: $(BASE_DIR)/3_scan.odb ;
 $(BASE_DIR)/4_place.def: $(BASE_DIR)/4_place.odb ;
 $(BASE_DIR)/final.def $(BASE_DIR)/final.v $(BASE_DIR)/views/ufr.lef: $(BASE_DIR)/final.odb ;
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/views/ufr.lef: $(PNR_DIR)/final.odb ;
+$(PNR_1410_DIR)/final.def $(PNR_1410_DIR)/final.v $(PNR_1410_DIR)/views/ufr.lef: $(PNR_1410_DIR)/final.odb ;
 
 # GDS merge in KLayout, with the platform's layer map and the kit's cell layouts
 LAYOUT_MACROS := fakeram_256x128 fakeram7_256x32 fakeram_256x64
@@ -213,8 +252,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py
 
 # Hand-off timing views, each corner and mode in a session of its own
 VIEW_CORNERS := slow typical fast
-VIEW_INPUTS  := $(PNR_DIR)/final.odb flow/views.tcl flow/common.tcl \
-  constraints/ufr_func.sdc constraints/ufr_shift.sdc
+VIEW_INPUTS  := $(PNR_DIR)/final.odb flow/views.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
 VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/ufr_$(corner).lib $(PNR_DIR)/views/ufr_$(corner).spef) \
   $(PNR_DIR)/views/ufr_func.sdc $(PNR_DIR)/views/ufr_shift.sdc $(PNR_DIR)/views/ufr.lef
 
@@ -222,7 +260,7 @@ VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/ufr_$(corner).
 define view_session
 	@mkdir -p $(PNR_DIR)/views
 	@echo "layout: views, $(2) mode at the $(1) corner"
-	RESULTS_DIR=$(PNR_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) FLOW_HOME=$(FLOW_HOME) \
+	RESULTS_DIR=$(PNR_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) SDC_STEM=$(SDC_STEM) FLOW_HOME=$(FLOW_HOME) \
 	  laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl \
 	  2>&1 | tee $(PNR_DIR)/views_$(2)_$(1).log | grep -Ei '^(wrote|error)'
 endef
@@ -237,11 +275,11 @@ $(PNR_DIR)/views/ufr_shift.sdc: $(VIEW_INPUTS)
 	$(call view_session,slow,shift)
 
 .PHONY: floorplan place cts route patch final gds views
-floorplan: $(BASE_DIR)/1_floorplan.odb
-place: $(BASE_DIR)/4_place.def
-cts: $(BASE_DIR)/5_cts.odb
-route: $(BASE_DIR)/6_route.odb
-patch: $(PNR_DIR)/6_patch.odb
+floorplan: $(STAGE_DIR)/1_floorplan.odb
+place: $(STAGE_DIR)/4_place.def
+cts: $(STAGE_DIR)/5_cts.odb
+route: $(STAGE_DIR)/6_route.odb
+patch: $(PNR_1410_DIR)/6_patch.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 views: $(VIEW_FILES)
