@@ -5,13 +5,44 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD   := build
-SIGNOFF := signoff run signoff/ufr.toml
 SIGNOFF_FLAGS ?=
 THREADS ?= 8
 
-json_list = $(shell python3 -c 'import json;d=json.load(open("design.json"));print(" ".join($(1)))')
+# Grade: 1410 for release 1.1 at 1.41 GHz (the default), or 1500 for the
+# 1.5 GHz grade. Each grade has its own sign-off configuration, design
+# description, constraints and build folders. The 1.5 GHz grade takes the
+# outline and pins of release 1.1's layout, so its build makes that too.
+GRADE ?= 1410
+ifeq ($(GRADE),1410)
+CONFIG       := ufr
+DESIGN_JSON  := design.json
+SDC_STEM     := ufr
+GRADE_DIR    := $(BUILD)
+SIGNOFF_OUT  := $(BUILD)/signoff
+PICTURE_PNG  := doc/layout.png
+BENCH_CHECKS := lock,design,bench,coverage
+else ifeq ($(GRADE),1500)
+CONFIG       := ufr_1500
+DESIGN_JSON  := design_1500.json
+SDC_STEM     := ufr_1500
+GRADE_DIR    := $(BUILD)/g1500
+SIGNOFF_OUT  := $(GRADE_DIR)/signoff
+PICTURE_PNG  := doc/layout_1500.png
+BENCH_CHECKS := lock,design,bench
+else
+$(error GRADE is 1410 or 1500)
+endif
+SIGNOFF     := signoff run signoff/$(CONFIG).toml
+FUNC_SDC    := constraints/$(SDC_STEM)_func.sdc
+SHIFT_SDC   := constraints/$(SDC_STEM)_shift.sdc
+CHECKS_DIR  := $(GRADE_DIR)/checks
+HANDOFF_DIR := $(GRADE_DIR)/handoff
+SCAN_DIR    := $(GRADE_DIR)/scan
+
+json_list = $(shell python3 -c 'import json;d=json.load(open("$(DESIGN_JSON)"));print(" ".join($(1)))')
 RTL_FILES   := $(call json_list,d["files"])
 BENCH_FILES := $(call json_list,d["bench"]["files"])
+CORE_PERIOD := $(call json_list,[str(c["period_ns"]) for c in d["clocks"] if c["port"] == "clk_core_i"])
 
 # The RTL of release 1.0, which the base layout is built from: the sources
 # with the block decoder taken back by a reverse patch
@@ -23,17 +54,31 @@ include tools/tools.mk
 # Protocol models, outside CI
 include model/model.mk
 
-.PHONY: all test ci lint bench-signoff mutants early check-floorplan check-floorplan-bad \
-        check-base check-base-bad route-signoff picture handoff check-handoff check-handoff-bad signoff clean
+.PHONY: all build test ci ci-grade lint bench-signoff mutants early check-floorplan check-floorplan-bad \
+        check-base check-base-bad check-1410 check-1410-bad route-signoff picture handoff check-handoff \
+        check-handoff-bad signoff clean
 
-# Every result from committed files, the synthesized netlist that the sign-off compares with included
-all: synth gds views picture handoff
+# Every result of both grades from committed files
+all: build
+ifeq ($(GRADE),1410)
+	$(MAKE) --no-print-directory build GRADE=1500
+endif
+
+# The results of one grade, the synthesized netlist that the sign-off compares with included
+build: synth gds views picture handoff
 
 # The test command, which CI runs
 test: ci
 
 ci: lint bench-signoff sim-gating-bad mutants synth equiv place early check-floorplan \
     check-floorplan-bad scan-flush scan-flush-bad check-base check-base-bad final route-signoff equiv-layout
+	$(MAKE) --no-print-directory ci-grade GRADE=1500
+
+# The 1.5 GHz grade in CI: its bench, synthesis, layout through detailed
+# routing with the sign-off routing, slack and frozen checks, and its
+# equivalence, beside release 1.1 rebuilt byte for byte
+ci-grade: bench-signoff synth equiv place early check-floorplan scan-flush final route-signoff \
+    equiv-layout check-1410 check-1410-bad
 
 # Lint the RTL with the memory and clock gate models
 lint:
@@ -46,21 +91,21 @@ lint:
 
 # Run the lock, design, bench and coverage checks of the sign-off command
 bench-signoff:
-	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
 
 # Run the mutant check of the sign-off command
 mutants:
-	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 # Check constraints and taps on the placed design
-early: $(BASE_DIR)/4_place.def
-	$(SIGNOFF) --early $(BASE_DIR)/4_place.def --out $(BUILD)/signoff/early
+early: $(STAGE_DIR)/4_place.def
+	$(SIGNOFF) --early $(STAGE_DIR)/4_place.def --out $(SIGNOFF_OUT)/early
 
 # Hold the placed design to the floorplan, pin and scan targets
-check-floorplan: $(BASE_DIR)/3_scan.def $(BASE_DIR)/4_place.def
-	FP_FLOORPLAN_DEF=$(BASE_DIR)/3_scan.def FP_PLACED_DEF=$(BASE_DIR)/4_place.def \
+check-floorplan: $(STAGE_DIR)/3_scan.def $(STAGE_DIR)/4_place.def
+	FP_FLOORPLAN_DEF=$(STAGE_DIR)/3_scan.def FP_PLACED_DEF=$(STAGE_DIR)/4_place.def \
 	  openroad -exit -no_init -threads 1 checks/floorplan_check.tcl \
-	  2>&1 | tee $(BASE_DIR)/floorplan_check.log | grep -E '^(PASS|FAIL|floorplan)'
+	  2>&1 | tee $(STAGE_DIR)/floorplan_check.log | grep -E '^(PASS|FAIL|floorplan)'
 
 # Show the check failing on its bad case
 check-floorplan-bad:
@@ -107,19 +152,41 @@ check-base-bad: $(BASE_RTL_FILES)
 	grep 'rtl/ufr_block_dec.sv: FAILED' $(BUILD)/cases/base_bad/check.log
 	@echo "base comparison failed on its bad case as expected"
 
+# Compare release 1.1 with the build that its sign-off judged (run 21): the
+# synthesized and final netlists, the final DEF and the abstract
+RELEASE_1410_RECORD := flow/eco/release_1_1.sha256
+
+check-1410: $(SYN_1410_DIR)/ufr.v $(PNR_1410_DIR)/final.def
+	@echo "release 1.1: $$(grep -c . $(RELEASE_1410_RECORD)) files against its sign-off build"
+	cd $(BUILD) && sha256sum -c $(CURDIR)/$(RELEASE_1410_RECORD)
+	@echo "release 1.1: every file equals its sign-off build"
+
+# Show the comparison failing on a copy whose final DEF has one more line
+check-1410-bad: $(SYN_1410_DIR)/ufr.v $(PNR_1410_DIR)/final.def
+	@rm -rf $(BUILD)/cases/release_1410_bad
+	@mkdir -p $(BUILD)/cases/release_1410_bad/syn $(BUILD)/cases/release_1410_bad/pnr/views
+	@echo "release 1.1: comparison on a copy with a changed DEF, expecting a failure"
+	cp $(SYN_1410_DIR)/ufr.v $(BUILD)/cases/release_1410_bad/syn/
+	cp $(PNR_1410_DIR)/final.v $(PNR_1410_DIR)/final.def $(BUILD)/cases/release_1410_bad/pnr/
+	cp $(PNR_1410_DIR)/views/ufr.lef $(BUILD)/cases/release_1410_bad/pnr/views/
+	echo "# one more line" >> $(BUILD)/cases/release_1410_bad/pnr/final.def
+	! (cd $(BUILD)/cases/release_1410_bad && sha256sum -c $(CURDIR)/$(RELEASE_1410_RECORD)) \
+	  > $(BUILD)/cases/release_1410_bad/check.log 2>&1
+	grep 'pnr/final.def: FAILED' $(BUILD)/cases/release_1410_bad/check.log
+	@echo "release 1.1 comparison failed on its bad case as expected"
+
 # Judge the routed layout's wiring, slack and changes from the base with the sign-off command
-route-signoff: $(BUILD)/pnr/final.def $(BASE_DIR)/final.def
-	$(SIGNOFF) --only routing,slack,frozen --out $(BUILD)/signoff/route
+route-signoff: $(PNR_DIR)/final.def $(FROZEN_START)
+	$(SIGNOFF) --only routing,slack,frozen --out $(SIGNOFF_OUT)/route
 
 # Draw the layout picture, and the small copy that the README shows
-picture: $(BUILD)/pnr/final.def
-	PICTURE_DEF=$(BUILD)/pnr/final.def QT_QPA_PLATFORM=offscreen \
+picture: $(PNR_DIR)/final.def
+	PICTURE_DEF=$(PNR_DIR)/final.def QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl 2>&1 | tail -2
-	convert $(BUILD)/pnr/final.png -resize 420x -colors 64 -strip doc/layout.png
+	convert $(PNR_DIR)/final.png -resize 420x -colors 64 -strip $(PICTURE_PNG)
 
 # Hand-off to the chip
 
-HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_COMMIT := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 HANDOFF_MODES  := func shift
 
@@ -143,15 +210,16 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 handoff_sdc_inputs := $(PNR_DIR)/final.v flow/handoff_sdc.tcl flow/common.tcl /opt/signoff/sdc.tcl
 define handoff_sdc
 	@echo "handoff: $(1) constraints at the $* corner"
-	RESULTS_DIR=$(PNR_DIR) VIEW_CORNER=$* VIEW_MODE=$(1) FLOW_HOME=$(FLOW_HOME) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	RESULTS_DIR=$(PNR_DIR) VIEW_CORNER=$* VIEW_MODE=$(1) SDC_STEM=$(SDC_STEM) FLOW_HOME=$(FLOW_HOME) \
+	  HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
 	  openroad -exit -no_init -threads $(THREADS) flow/handoff_sdc.tcl \
 	  2>&1 | tee $(PNR_DIR)/handoff_$(1)_$*.log | grep -E '^(clk_|wrote|Error)'
 endef
 
-$(PNR_DIR)/views/ufr_func_%.sdc: $(handoff_sdc_inputs) $(PNR_DIR)/views/ufr_%.spef constraints/ufr_func.sdc
+$(PNR_DIR)/views/ufr_func_%.sdc: $(handoff_sdc_inputs) $(PNR_DIR)/views/ufr_%.spef $(FUNC_SDC)
 	$(call handoff_sdc,func)
 
-$(PNR_DIR)/views/ufr_shift_%.sdc: $(handoff_sdc_inputs) $(PNR_DIR)/views/ufr_%.spef constraints/ufr_shift.sdc
+$(PNR_DIR)/views/ufr_shift_%.sdc: $(handoff_sdc_inputs) $(PNR_DIR)/views/ufr_%.spef $(SHIFT_SDC)
 	$(call handoff_sdc,shift)
 
 # Copy the layout and its views
@@ -168,7 +236,7 @@ $(HANDOFF_DIR)/ufr%: $(PNR_DIR)/views/ufr%
 	cp -f $< $@
 
 # Name the ports of each chain in the chain description
-$(HANDOFF_DIR)/ufr_scan_chains.txt: $(BASE_DIR)/scan_chains.txt
+$(HANDOFF_DIR)/ufr_scan_chains.txt: $(STAGE_DIR)/scan_chains.txt
 	@mkdir -p $(@D)
 	sed -E -e 's/^chain ([0-9]+) /chain \1 scan_in_i[\1] scan_out_o[\1] /' \
 	  -e 's/^# chain N domain/# chain N scan_in_i[N] scan_out_o[N] domain/' $< > $@
@@ -199,14 +267,14 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
 
 HANDOFF_CHECK_CORNERS := SS FF
 corner_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
-handoff_check_env = CHECK_COMMIT=$(CHECK_COMMIT) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR)
+handoff_check_env = CHECK_COMMIT=$(CHECK_COMMIT) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_SDC=$(FUNC_SDC)
 handoff_views := $(HANDOFF_DIR)/ufr.lef \
   $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_DIR)/ufr_$(call corner_view,$(corner)).lib \
     $(HANDOFF_DIR)/ufr_func_$(call corner_view,$(corner)).sdc)
 
 # Time the routed layout at a corner, as the views' reference
 $(CHECKS_DIR)/figures/handoff_layout_%.txt: $(LAYOUT_DEF) $(PNR_DIR)/views/ufr_slow.spef $(PNR_DIR)/views/ufr_fast.spef \
-    checks/handoff_readback.tcl checks/common.tcl constraints/ufr_func.sdc
+    checks/handoff_readback.tcl checks/common.tcl $(FUNC_SDC)
 	@mkdir -p $(CHECKS_DIR)/logs
 	@echo "handoff: layout timing at $* on $(LAYOUT_DEF)"
 	$(handoff_check_env) CHECKS_DIR=$(CHECKS_DIR) READBACK_SIDE=layout CORNER=$* LAYOUT_DEF=$(LAYOUT_DEF) \
@@ -237,9 +305,10 @@ check-handoff-bad: $(handoff_views) $(CHECKS_DIR)/figures/handoff_layout_FF.txt
 	grep -q '^FAIL  pb_\*_o earliest clock-to-output at FF' $(CASES_DIR)/handoff_bad/readback.log
 	@echo "hand-off read-back failed on its bad view as expected"
 
-# Check the base against release 1.0, then run the whole sign-off, the project's own measurements and the hand-off
-# read-back, outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-signoff: all check-base
+# Check the base against release 1.0 and release 1.1 against its sign-off build, then run the grade's whole
+# sign-off, its own measurements and the hand-off read-back, outside CI; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv. make signoff signs off release 1.1, make signoff GRADE=1500 the 1.5 GHz grade.
+signoff: build check-base check-1410
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
