@@ -24,3 +24,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 20_patch_build,63ee41e,signoff,17.3,0,4.3,0,0,,working tree with the 1.0 bench: check-base 27 of 27 equal to 1.0; patch 72 added 0 moved 139 rerouted; eco nothing to fix; SIGNOFF PASS 30 passed with frozen; 63 min
 21_release_signoff,7254925,signoff,17.3,0,4.3,0,0,,release 1.1 from a clean checkout: SIGNOFF PASS; 30 passed with frozen (72 added; 0 moved; 139 rerouted); check-base equal to 1.0; make checks and read-back pass; record 18 of 18 (csv unchanged); first attempt on f57e2e1 failed size/equiv/gatesim/record (no synthesized netlist); 121 min
 22_release_run,7254925,signoff,17.3,0,4.3,0,0,,--release on the run 21 build: SIGNOFF PASS; 30 passed; record 18 of 18 (csv not renewed); frozen passes; mutants 26 of 30; release 1.1; 60 min
+23_grade_gap,b74d1ec,timing,-21.9,-253.4,4.9,,,,release 1.1's routed layout timed by the flow with the 1.5 GHz grade's constraints; 36 failing setup endpoints at SS (18 aligner to buffer manager; pb_ready_i -21.9 ps); no hold miss at FF
+24_grade_first_build,ae72484,route,5.1,0,6.8,0,0,34477,1.5 GHz grade synthesized and laid out at 0.666 ns in 1.1's outline and pins; flow +2.7/+7.2 ps after the ECO stage (2558 hold buffers); sign-off slack routing frozen pass; 55 SLVT cells; area before the ECO
