@@ -108,8 +108,8 @@ proc read_lefs {} {
 # An empty LAYOUT_SPEF estimates the parasitics from placement, for a layout
 # that is not routed yet.
 proc open_layout {def_file corner} {
-  set spef [setting LAYOUT_SPEF \
-    [file join $::repo_dir build pnr views ufr_[dict get {SS slow TT typical FF fast} $corner].spef]]
+  set views [setting LAYOUT_VIEWS [file join $::repo_dir build pnr views]]
+  set spef [setting LAYOUT_SPEF [file join $views ufr_[dict get {SS slow TT typical FF fast} $corner].spef]]
   puts "reading $def_file at $corner"
   if {![file exists $def_file]} {
     error "no layout $def_file"

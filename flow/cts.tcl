@@ -142,6 +142,11 @@ foreach inst [$block getInsts] {
   }
 }
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# With MEMORY_BUFFER_AT_LEAF set, the buffer stands beside the leaf and
+# its own output runs to the memory, so that the wire to a distant memory
+# loads the memory's clock alone and not the leaf's input net
+set memory_buffer_at_leaf [expr {[info exists ::env(MEMORY_BUFFER_AT_LEAF)] && $::env(MEMORY_BUFFER_AT_LEAF) eq "1"}]
 foreach item $memory_pins {
   lassign $item pin gate
   set pin_box [$pin getBBox]
@@ -157,7 +162,12 @@ foreach item $memory_pins {
   set net [[$leaf findITerm A] getNet]
   set name [string map {\\ {} [ _ ] _ . _} [[$pin getInst] getName]]_clkbuf
   set buffer [odb::dbInst_create $block $memory_buffer $name]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  if {$memory_buffer_at_leaf} {
+    set leaf_box [$leaf getBBox]
+    $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
+  } else {
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  }
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block ${name}_net]
