@@ -16,8 +16,9 @@ GRADE_EXTRA_route  := flow/corners.tcl flow/vt_swap.tcl
 GRADE_EXTRA_eco    := flow/corners.tcl flow/changes.tcl flow/vt_swap.tcl
 GRADE_EXTRA_finish := flow/corners.tcl flow/vt_swap.tcl
 
-# Settings of the grade's stages: the SLVT rule of flow/vt_swap.tcl
-GRADE_SETTINGS := SLVT_SWAP=1
+# Settings of the grade's stages: the SLVT rule of flow/vt_swap.tcl and
+# the memories' clock buffers beside their leaves (flow/cts.tcl)
+GRADE_SETTINGS := SLVT_SWAP=1 MEMORY_BUFFER_AT_LEAF=1
 
 # Run a grade stage: script, result, inputs, further settings
 define grade_stage
