@@ -27,3 +27,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 23_grade_gap,b74d1ec,timing,-21.9,-253.4,4.9,,,,release 1.1's routed layout timed by the flow with the 1.5 GHz grade's constraints; 36 failing setup endpoints at SS (18 aligner to buffer manager; pb_ready_i -21.9 ps); no hold miss at FF
 24_grade_first_build,ae72484,route,5.1,0,6.8,0,0,34477,1.5 GHz grade synthesized and laid out at 0.666 ns in 1.1's outline and pins; flow +2.7/+7.2 ps after the ECO stage (2558 hold buffers); sign-off slack routing frozen pass; 55 SLVT cells; area before the ECO
 25_grade_clock_trees,cc99de2,route,29.1,0,7.6,0,0,,core tree of the 1.5 GHz grade: clock report at SS 392.1 ps insertion and 92.6 ps skew on run 24; balanced tree 393.4/64.1; memory clock buffers beside their leaves 367.1/64.2 (taken; flow setup +29.1 ps); ECO trim 64.7 to 66.6 (taken out); skew stays open
+26_grade_signoff,7ca59f6,signoff,19.5,0,5.8,0,0,14873,1.5 GHz grade from a clean checkout: SIGNOFF PASS 29 passed; base and release 1.1 equal; make checks misses core skew at SS 64.2 ps (limit 60); read-back passes; --record wrote the grade's rows; 153 min
