@@ -8,7 +8,8 @@ and the test or run that covers it. Rows S1 to S3 come from a second
 reading of the plan. Rows G1 to G7 come from the review of the root clock
 gates, which changed the architecture after the RTL freeze to meet the idle
 power limit. Rows P1 and P2 come from working cases of the interface
-specification through the RTL of release 1.0.
+specification through the RTL of release 1.0. Rows B1 to B5 come from the
+review of the plan's section on the 1.5 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,50 @@ specification through the RTL of release 1.0.
        the 10- and 11-cycle cases: the bench's latency check times the
        first beat from the terminate word at the lane pins, not from the
        pop.
+   * - B1
+     - The open-items list of the grade's limits lets the project list any
+       item of either configuration, negative setup slack among them, and
+       such a run still ends SIGNOFF OPEN with exit status 0.
+     - high
+     - None in the limits, which keep the bench and its runs as released.
+       A listed item is not signed off, and the release run allows none.
+     - The release run of the grade (``--release``) and every row of
+       ``signoff/pending``
+   * - B2
+     - The load figure counts lane words per core cycle, so it follows the
+       bench's clock, not the design. A grade that kept the 0.709 ns design
+       description would run every bench, gate-level and mutant run at
+       0.709 ns and pass a lower bound of 82.7% with 88.6%.
+     - medium
+     - The load goal is bounded on both sides (82.7 to 83.8%), and the
+       grade has its own design description with the 0.666 and 1.332 ns
+       clocks, so no run carries a period of its own.
+     - Bench, gate-level and mutant checks of ``signoff/ufr_1500.toml``
+       and the clock line of each bench run's log
+   * - B3
+     - The cell ceiling (twice the planned 85,000 and the size check's
+       1.5) would pass a synthesis that builds the LLID tables from
+       flip-flops.
+     - medium
+     - None: the ceiling is the specification's in both grades. The grade
+       keeps release 1.1's RTL, whose memories are the 24 macros, and an
+       RTL change needs a report and a review row.
+     - Sign-off macros and size checks of the grade
+   * - B4
+     - A die of 220.00 x 243.00 um passes the area goal but does not fit
+       the chip's slot.
+     - medium
+     - Goals on the die's width and height beside the area goal; the pins
+       and their order are held against release 1.1's layout.
+     - Sign-off goals and the frozen check (ports, pins, pin order,
+       outline) of the grade
+   * - B5
+     - The plan said that SLVT moves the idle ratio little, but at SS
+       19,000 SLVT cells would take it from 9.5% to about 13.6%. The plan
+       also gave the bench's pin-to-beat bound as 20 cycles where the
+       bench has 21.
+     - low
+     - SLVT only where a path needs it, by a stated rule, with the ratio
+       measured at TT and SS; the bound corrected.
+     - The idle ratio at TT and SS and the SLVT share of the grade; the
+       bench's latency check at 0.666 ns

@@ -547,3 +547,102 @@ stage. No chain crosses a clock domain, so no lockup latch is needed. In
 shift mode the tester's scan clock drives all four clock ports, and
 ``scan_mode_i`` and ``scan_en_i`` are held at 1. The scan ports are declared
 in the RTL, with the outputs tied low until the chains are stitched.
+
+1.5 GHz grade
+-------------
+
+The chip's next derivative runs ``clk_core`` at 1.5 GHz (0.666 ns) and
+``clk_ctrl`` at half that (1.332 ns), edge-aligned as before. The grade is
+built from the same RTL, so the function, the latency in cycles and the
+one-cycle per-port update do not change. Lane clocks, the lane window,
+scan, port budgets in ps, uncertainty, derates, tree limits, SLVT share,
+idle ratio, IR drop and layers are those of the 1.41 GHz grade. The grade
+is a drop-in for the chip's floorplan: the die (211.68 x 252.72 um), the
+pins and their order are release 1.1's, while macros, cells and trees may
+move. It has its own constraints (``constraints/ufr_1500_*.sdc``), design
+description and sign-off configuration, and builds with ``GRADE=1500``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.41 GHz grade
+     - 1.5 GHz grade
+   * - Core period, less 21 ps of setup uncertainty
+     - 688 ps
+     - 645 ps
+   * - Inside the block after a 320 ps stream budget
+     - 389 ps
+     - 346 ps
+   * - Inside the block after the 285 ps MPCP time budget
+     - 424 ps
+     - 381 ps
+   * - Core launch to a control output on the odd core edge (640 ps budget)
+     - 48 ps
+     - 5 ps
+   * - Lane and reset crossing bound
+     - 709 ps
+     - 666 ps
+   * - Sustained load, both lanes at peak (2 x period / 1.6 ns)
+     - 88.6%
+     - 83.25%
+   * - First beat after the terminate's pop (limit 13 cycles)
+     - 9 to 11 cycles, 7.8 ns at most
+     - 9 to 11 cycles, 7.3 ns at most
+
+Every control output already comes from a control-domain register, so the
+5 ps left to a core launch never arises. The Gray-coded pointers keep their
+500 ps bound, which is below one core period less the trees' skew at either
+period. At the pins, the lane FIFO's part of the latency is counted in lane
+time, so it takes more core cycles at the shorter period: the bench's worst
+case from the lane pins to the first beat is 19.5 core cycles at 0.666 ns
+(19.1 at 0.709 ns), against its bound of 21.
+
+Release 1.1's layout timed at 0.666 ns (run 23) misses setup at SS by
+21.9 ps on 36 endpoints and has no hold miss at FF. The misses are the
+CRC-32 compare from the aligner into the buffer manager's commit (18
+endpoints, -20.1 ps, with 58 ps of tree skew against it), ``pb_ready_i``
+into the stream register (-21.9 ps, through two hold buffers of the old
+layout), and a few drain, counter and decoder paths within 9 ps. Each is a
+path of ten to fourteen cells that misses by less than one cell stage, so
+the grade takes the levers in this order, and no RTL change:
+
+1. SLVT only on the cells of paths that still miss after sizing and
+   buffering, by the rule of ``flow/vt_swap.tcl``: combinational cells
+   and buffers of the data part of a path that misses its margin at SS,
+   whose launching and capturing registers are both stopped in idle (that
+   is, behind a clock gate). Cells of the lane and control domains, of
+   registers ahead of the gates and of the clock trees never get SLVT.
+   25% of about 80,000 cells would be 20,000. At SS, where leakage is
+   about seven times that at TT, 19,000 SLVT cells would take the idle
+   ratio from 9.5% to about 13.6%, so the share is kept to what the paths
+   need and the ratio is measured at TT and SS.
+2. Sizing and buffering at the new clock, with the flow's margins: 5 ps
+   of setup at every repair, 10 ps of hold after the tree and 5 ps at
+   global route and in the ECO stage.
+3. Synthesis, placement and trees rebuilt at the new clock in the
+   released outline and pins, with the floorplan scripts unchanged and
+   the pins copied from release 1.1's final layout.
+
+Rebuilt so (runs 24 and 26), the grade meets setup and hold at sign-off
+with a few dozen SLVT cells, so the SLVT rule costs the idle ratio
+nothing that can be measured. Its first tree missed the core insertion
+and skew limits at SS, because the clock buffers of four counter and LLID
+memories hung on leaf nets of the drain up to 107 um away. The grade's
+tree stage therefore places each memory's clock buffer beside its leaf,
+with the long wire on the buffer's own output (run 25). Core insertion at
+SS is then 367.1 ps, and the skew at SS 64.2 ps against the 60 ps limit,
+between the root gates' free-running registers and the register block's
+counters (303 ps) and two descriptor queue entries (367 ps). A balanced
+tree without skew on purpose, other tree settings and a trim of the tree
+on the routed wires left the skew between 61 and 67 ps and are recorded
+in run 25. The skew at SS stays open; at FF it is 48.5 ps.
+
+The flow and sign-off extract the routed wires differently. Sign-off read
+release 1.1's setup 3.8 ps below the flow's figure and the grade's first
+layout 2.4 ps above it, so the routing stage still stops when global
+routes miss setup by more than 15 ps (2.3% of the period) or hold by more
+than 5 ps, and the ECO stage repairs to zero on its own extraction. Hold at
+FF is judged after the tree, before routing, because SLVT cells and the
+shorter period shorten the fast paths too.
