@@ -4,19 +4,37 @@
 from the corrected 64b/66b blocks of its two FEC decoder lanes, stores each
 frame in its port's bank, drops every frame that touches an uncorrectable
 codeword or fails a check, and streams the good frames to the packet buffer
-on a 128-bit valid/ready interface. It is one flat block in ASAP7 at
-1.41 GHz, with 24 SRAM macros.
+on a 128-bit valid/ready interface. It is one flat block in ASAP7 with 24
+SRAM macros, in two grades with the same outline and pins: 1.41 GHz
+(release 1.1) and 1.5 GHz (release 1.2).
 
-![Routed layout](doc/layout.png)
+![Routed layout](doc/layout_1500.png)
 
-The picture is the routed layout of release 1.1 (commit 7254925), the
-layout of release 1.0 with the drop cause patch placed and routed on it,
-with its M4 and M5 wiring, drawn by `make picture` (flow/picture.tcl,
-reduced for this page): frame banks on the south edge, LLID tables and
-counter banks in the north-east, lane pins on the west edge, stream pins
-on the east edge.
+The picture is the routed layout of the 1.5 GHz grade (run 26, commit
+7ca59f6), with its M4 and M5 wiring, drawn by `make picture GRADE=1500`
+(flow/picture.tcl, reduced for this page): frame banks on the south edge,
+LLID tables and counter banks in the north-east, lane pins on the west
+edge, stream pins on the east edge. `make picture` draws release 1.1's
+layout into `doc/layout.png`.
 
-**Status: signed off.** Release 1.1 is commit 7254925. It fixes the drop
+`make signoff` signs off release 1.1 (`signoff/ufr.toml`), and
+`make signoff GRADE=1500` the 1.5 GHz grade (`signoff/ufr_1500.toml`).
+
+**1.5 GHz grade, release 1.2: not signed off.** Release 1.2 is the
+commit that lands this README. Its build inputs are those of commit
+7ca59f6, from which `make signoff GRADE=1500` in a clean checkout (run 26)
+gave SIGNOFF PASS with 29 checks, the frozen check against release 1.1's
+layout among them (ports, pins, pin order and outline kept), with
+release 1.0's base and release 1.1 rebuilt equal to their sign-off
+builds and the hand-off read-back passing. The project's clock report
+misses one target: the core clock skew at SS is 64.2 ps against 60 ps
+(runs 25 and 26, listed in `signoff/pending`), so `make signoff
+GRADE=1500` ends with an error and the grade is not signed off. The
+release run (`--release`) of the grade was not made. See
+[Release 1.2](#release-12).
+
+**1.41 GHz grade, release 1.1: signed off.** Release 1.1 is commit
+cc34bdd (see [Release 1.1](#release-11)). It fixes the drop
 cause of a frame cut by a block whose own state would drop it, as a
 functional ECO on the routed layout of release 1.0, with 1.0's outline,
 pins, clock trees and placement kept. `make signoff` from a clean
@@ -46,7 +64,7 @@ project's own measurements (`make checks`).
 | Core clock skew | <= 60 ps | 52.8 ps at SS, 34.9 ps at FF | clock report in 21_release_signoff, 7254925 |
 | Control clock against core | edge-aligned | control registers at 349.3 ps, +7.9 ps from the core's mean at SS; sign-off clocks check passes | clock report in 21_release_signoff, 7254925 |
 | Sustained load, both lanes at peak | at least 88.0% | 88.6% | bench `sustained` in 21_release_signoff, 7254925 |
-| First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule, 10 or 11 when the port's next frame writes its bank in the drain's start cycle (interface specification); at most 19.1 from the lane pins in the bench (bound 20), also after long idle periods (`gaps`) | bench `sustained` and `gaps` in 21_release_signoff, 7254925 |
+| First beat after the terminate's pop | at most 13 cycles | 9 cycles by schedule, 10 or 11 when the port's next frame writes its bank in the drain's start cycle (interface specification); at most 19.1 from the lane pins in the bench (bound 21), also after long idle periods (`gaps`) | bench `sustained` and `gaps` in 21_release_signoff, 7254925 |
 | Utilization at the floorplan | 63% | 62.9% at RTL freeze, when the outline was frozen; 62.1% in the same outline now | floorplan check in 21_release_signoff, 7254925 |
 | Core aspect | 1.2 tall to 1 wide | 1.198 (core 207.36 x 248.40 um, frozen) | floorplan check in 21_release_signoff, 7254925 |
 | Die area (locked goal) | at most 53,500 um2 | 53,496 um2 (die 211.68 x 252.72 um) | 21_release_signoff, 7254925 |
@@ -114,10 +132,50 @@ Open, and known weaknesses:
   115 of the die's 572 windows, and 69,401 markers in 13 rules that
   stock blocks also break are not judged.
 
+## Release 1.2
+
+The 1.5 GHz grade runs the core clock at 0.666 ns and the control clock at
+1.332 ns; every other limit is the 1.41 GHz grade's (the plan, section
+1.5 GHz grade). It is built from release 1.1's RTL, synthesized and laid
+out again at the new clock in release 1.1's outline, with the pins copied
+from 1.1's final layout. No RTL changed, and the bench is as released:
+every bench, gate-level and mutant run of `signoff/ufr_1500.toml` ran at
+the grade's clocks and passed, with a load of 83.2%.
+
+| Target | Limit | 1.5 GHz grade (run 26, commit 7ca59f6) | Release 1.1 (run 21, commit 7254925) |
+|---|---|---|---|
+| Setup, sign-off | slack >= 0 at 666 ps (709 ps for 1.1) | +19.5 ps (func SS) | +17.3 ps |
+| Hold, sign-off | slack >= 0 | +5.8 ps (FF) | +4.3 ps |
+| Core clock insertion at SS | <= 380 ps | 367.1 ps | 360.2 ps |
+| Core clock skew at SS / FF | <= 60 ps | **64.2 ps (missed)** / 48.5 ps | 52.8 / 34.9 ps |
+| Lane insertion / spread at SS | <= 150 / 25 ps | at most 132.0 / 7.5 ps | 135.0 / 14.8 ps |
+| Sustained load | 82.7 to 83.8% (88.0% for 1.1) | 83.2% | 88.6% |
+| SLVT share | <= 25% | 0.1% | 0% |
+| Idle cell power, TT / SS | <= 15% | 6.1% / 9.7% | 6.3% / 9.5% |
+| Static IR drop | <= 3% per rail | 0.80% worst rail | 0.74% |
+| Power at TT | none set | 131.4 mW (117.7 mW memories, 3.14 mW leakage) | 129.0 mW |
+| Starting utilization | 63% | 62.1% | 62.1% |
+| Die | 211.68 x 252.72 um | 211.68 x 252.72 um, pins and order as 1.1 (frozen check) | the same |
+| Placed cells | about 85,000 planned | 82,462 | 76,957 |
+| Mutants, all / control | 85% / 70% | 26 of 30 / 18 of 20 | the same |
+
+Runs 23 to 26 record the gap of release 1.1's layout at the new clock
+(-21.9 ps on 36 endpoints), the first build, the clock tree attempts and
+the clean-checkout sign-off. The grade's views are in `build/g1500/handoff`
+after `make handoff GRADE=1500`, and `doc/integration.rst` (1.5 GHz grade)
+says what the chip changes to take them. Open for the grade: the core
+skew at SS; the release run; and the weaknesses listed for release 1.1
+below, which hold for it too.
+
 ## Release 1.1
 
-Release 1.1 is commit 7254925. Its figures are those of the table above.
-From a fresh clone of that commit with an empty build folder and an empty
+Release 1.1 is commit cc34bdd. It has the final README, integration
+notes and run records of the release, and its build inputs are those of
+commit 7254925, which the sign-off run below was made on: the two differ
+only in `README.md`, `doc/integration.rst` and `runs/`. Commit 7254925
+still carries draft figures in its README and notes, so it is not the
+release's name. Its figures are those of the table above.
+From a fresh clone of commit 7254925 with an empty build folder and an empty
 home folder, `make signoff SIGNOFF_FLAGS="-j 6" THREADS=8` rebuilt
 everything in 121 minutes: the base from the RTL of release 1.0, which
 `make check-base` found equal to 1.0 in its RTL, netlists, DEF and LEF,
@@ -170,12 +228,16 @@ says which tool runs each step. The ASAP7 platform is read from
 
 | Command | What it does |
 |---|---|
-| `make` | The base (release 1.0's RTL through synthesis, floorplan, power grid, scan flop swap and stitching, placement, clock trees, routing, the ECO stage and fill, in `build/base`), synthesis of the RTL and of the patch, the patch stage on the routed base, the ECO stage, fill, GDS, the hand-off views and the picture |
-| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, the root gate assertions on their bad case, mutants, synthesis with its equivalence proof, the base layout with the early sign-off run on its placement, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the comparison of the base with release 1.0 (`check-base`) with its bad case, the patch, ECO and final stages, the sign-off command's routing, slack and frozen checks on the patched layout, and the equivalence proof of the patched netlist |
+| `make` | Both grades: release 1.1 as below, then the 1.5 GHz grade (`make GRADE=1500`) |
+| `make build` | The base (release 1.0's RTL through synthesis, floorplan, power grid, scan flop swap and stitching, placement, clock trees, routing, the ECO stage and fill, in `build/base`), synthesis of the RTL and of the patch, the patch stage on the routed base, the ECO stage, fill, GDS, the hand-off views and the picture |
+| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, the root gate assertions on their bad case, mutants, synthesis with its equivalence proof, the base layout with the early sign-off run on its placement, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the comparison of the base with release 1.0 (`check-base`) with its bad case, the patch, ECO and final stages, the sign-off command's routing, slack and frozen checks on the patched layout, and the equivalence proof of the patched netlist; then the same for the 1.5 GHz grade (`make ci-grade GRADE=1500`: its bench, synthesis with its equivalence proof, placement with the early sign-off run and the floorplan check, scan shift, routing, ECO and final stages with the sign-off routing, slack and frozen checks, the equivalence proof of its routed netlist) and `check-1410` with its bad case. A rehearsal of `.ci/run` in a clean checkout of commit e75d29f took 81 minutes with other runs beside it |
 | `make sim-TEST` | One testbench run in the simulator, for example `make sim-sustained` |
 | `make model` | The two protocol models (needs the Debian package rumur), outside CI |
 | `make handoff` | The hand-off views in `build/handoff` (GDS, LEF, Liberty, SPEF and SDC per corner, netlist, scan chains, lane and idle power reports, manifest); `make check-handoff` reads them back against the routed layout, and `make check-handoff-bad` shows that check failing on a bad view |
 | `make check-base` | Compares the rebuilt base with release 1.0: its RTL, synthesized netlist, final netlist, DEF and LEF (`flow/eco/release_1_0.sha256`); `make check-base-bad` shows it failing on a fixed decoder |
+| `make check-1410` | Compares release 1.1's synthesized and final netlists, final DEF and LEF with its sign-off build (run 21) by SHA-256 (`flow/eco/release_1_1.sha256`); `make check-1410-bad` shows it failing on a changed DEF |
+| `make GRADE=1500` | The 1.5 GHz grade alone: synthesis at 0.666 ns, then floorplan (release 1.1's outline, pins copied from its final layout), power grid, scan, placement, clock trees, routing, the ECO stage and the final views in `build/g1500`; any other target takes `GRADE=1500` the same way (`make checks GRADE=1500`, `make handoff GRADE=1500`) |
+| `make grade-gap` | Times release 1.1's routed layout with the grade's clocks and writes the failing endpoints by class (run 23) |
 | `make signoff` | The base comparison, the whole sign-off, then the project's own measurements (`make checks`: reset check in four states, lane and clock reports, idle power ratio, SLVT share, utilization; `make checks-bad` shows each failing on its bad case), then the hand-off and its read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every result and is not committed. Stages rerun when the
@@ -188,11 +250,12 @@ content of their inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file, top `ufr` |
 | `tb/` | Self-checking testbench, reference model, and the project's models of the memories and the clock gate cell |
 | `model/` | Murphi models of the frame protocol and the counter pipeline |
-| `constraints/` | One SDC for each mode (`func`, `shift`) and the layout flow's SDC |
+| `constraints/` | One SDC for each mode (`func`, `shift`) and the layout flow's SDC, for each grade (`ufr_1500_*` for the 1.5 GHz grade) |
+| `design.json`, `design_1500.json` | Design descriptions that the sign-off configurations name, one for each grade |
 | `flow/` | Layout stages: floorplan, power grid, scan swap, placement with scan stitching, clock trees with the root gates, routing, the functional patch stage, the ECO stage, final views, hand-off constraints, GDS merge, picture; `flow/eco/` holds the patch logic, the reverse patch to the RTL of release 1.0 and its hashes |
 | `checks/` | Floorplan and scan check, and the project's own measurements (lane and clock reports, idle power, SLVT share, utilization) |
-| `tools/` | Tool commands, synthesis script and tool notes |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `tools/` | Tool commands, synthesis script, the grade's rules (`tools/grade.mk`) and tool notes |
+| `signoff/` | Sign-off configurations of both grades, their locked limits and the one pending list |
 | `doc/` | Plan, interface specification, design review, protocol models, integration notes for the chip |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs that the project's own checks must fail on |
