@@ -797,9 +797,69 @@ apart). No output is driven from another output's net
 the core inputs, by up to 5.4 ps at ``pb_ready_i`` at SS, which the check
 shows without judging.
 
+1.5 GHz grade
+-------------
+
+The 1.5 GHz grade (release 1.2) is the same block, built from release
+1.1's RTL and laid out again for a core clock of 0.666 ns, in release
+1.1's outline and with its pins. It is not signed off: its core clock
+skew at SS is 64.2 ps against the specification's 60 ps (see `Open
+items`_). Every figure in this section is of run 26 (a clean checkout of
+commit 7ca59f6, whose build inputs the later commits keep); ``make handoff
+GRADE=1500`` gathers its views into ``build/g1500/handoff``, with the same
+file names as release 1.1's.
+
+What the chip changes to take it:
+
+- Clocks. ``clk_core_i`` at 0.666 ns and ``clk_ctrl_i`` at 1.332 ns, the
+  core clock divided by two and edge-aligned with it at the pins, as in
+  `Clocks`_. The lane clocks, the scan clock, the uncertainty and every
+  budget in ps are those of release 1.1. The grade's own constraints are
+  ``constraints/ufr_1500_func.sdc`` and ``ufr_1500_shift.sdc``, and the
+  hand-off constraints of each corner are written from them.
+- Liberty. The views have the same cell, pins and arc types as release
+  1.1's, with new delays. The minimum period of ``clk_core_i`` in the SS
+  view is 639.7 ps (686.1 ps in 1.1). The core clock tree arc at SS is
+  264.8 ps at its earliest and 361.4 ps at its latest register (276.6 and
+  362.4 ps in 1.1), and the control tree 302.1 ps (327.7 ps). The
+  clock-to-output arcs of ``pb_*_o`` are earlier at SS, by about 65 to
+  80 ps on average; time your paths with the grade's views, not 1.1's.
+- Scan. The chains were stitched again by location on the new placement:
+  take ``ufr_scan_chains.txt`` of the grade, not 1.1's. The chain count,
+  ports and shift timing are unchanged.
+- Power and IR drop. On the sustained run at TT the block draws 131.4 mW
+  (117.7 mW in the memories, 3.14 mW of leakage), against 129.0 mW for
+  1.1. Its own static drop is 0.80% on its worst rail (5.57 mV), against
+  0.74%, so your grid down to the M7 straps may drop at most 2.20% on
+  that rail. The idle cell power is 6.1% of full load at TT (0.94 of
+  15.40 mW) and 9.7% at SS (1.23 of 12.74 mW). As for 1.1, the memory
+  figures rest on the memories' typical-only view and stated power and
+  are estimates.
+
+What is equal to release 1.1:
+
+- The outline (211.68 x 252.72 um), the pins and their order: the SIZE
+  and all 460 PIN blocks of the grade's ``ufr.lef`` equal those of release
+  1.1 by content. The obstructions differ, since cells, memories and
+  clock trees moved. The sign-off command's frozen check holds ports,
+  pins, pin order and outline to release 1.1's final layout.
+- The supply straps on M7 as pins, and the routing layers M1 to M7.
+- The function, the latency in core cycles, the registers and the scan
+  ports: the RTL is release 1.1's.
+
+``make check-handoff GRADE=1500`` read the grade's views back against its
+routed layout in run 26: all 20 items at SS and FF agree within 5 ps.
+
 Open items
 ----------
 
+- The 1.5 GHz grade is not signed off. The sign-off command gives SIGNOFF
+  PASS on it (run 26), but the core clock skew at SS is 64.2 ps against
+  60 ps: the root gates' free-running registers and the register block's
+  counters are clocked at about 303 ps and two descriptor queue entries at
+  362 to 367 ps. Insertion at SS (367.1 ps) and the skew at FF (48.5 ps)
+  meet their limits. The grade's release run (``--release``) is not
+  recorded.
 - Sign-off: the whole sign-off of release 1.1 from a clean checkout
   gives SIGNOFF PASS, and the release run gives SIGNOFF PASS (see the
   Release 1.1 section of the project overview). Four mutants of its draw
