@@ -165,7 +165,14 @@ the clean-checkout sign-off. The grade's views are in `build/g1500/handoff`
 after `make handoff GRADE=1500`, and `doc/integration.rst` (1.5 GHz grade)
 says what the chip changes to take them. Open for the grade: the core
 skew at SS; the release run; and the weaknesses listed for release 1.1
-below, which hold for it too.
+below, which hold for it too. Run 28 records two more attempts on the
+skew: pads placed in the tree stage by the placement estimate made it
+worse (83.6 ps), and a buffer after the driver of each of the 15
+earliest core clock nets of the routed layout (`flow/clock_pad.tcl`, a
+trial that no stage runs) gave 56.7 ps at SS with the insertion unchanged
+at 367.1 ps, with only the clock report and the router's count read on
+it. Taking it into the grade's flow and signing the result off is the
+next step.
 
 ## Release 1.1
 
