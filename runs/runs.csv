@@ -28,4 +28,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 24_grade_first_build,ae72484,route,5.1,0,6.8,0,0,34477,1.5 GHz grade synthesized and laid out at 0.666 ns in 1.1's outline and pins; flow +2.7/+7.2 ps after the ECO stage (2558 hold buffers); sign-off slack routing frozen pass; 55 SLVT cells; area before the ECO
 25_grade_clock_trees,cc99de2,route,29.1,0,7.6,0,0,,core tree of the 1.5 GHz grade: clock report at SS 392.1 ps insertion and 92.6 ps skew on run 24; balanced tree 393.4/64.1; memory clock buffers beside their leaves 367.1/64.2 (taken; flow setup +29.1 ps); ECO trim 64.7 to 66.6 (taken out); skew stays open
 26_grade_signoff,7ca59f6,signoff,19.5,0,5.8,0,0,14873,1.5 GHz grade from a clean checkout: SIGNOFF PASS 29 passed; base and release 1.1 equal; make checks misses core skew at SS 64.2 ps (limit 60); read-back passes; --record wrote the grade's rows; 153 min
+27_grade_release_run,211b22a,signoff,19.5,0,5.8,0,0,14873,1.5 GHz grade release run in a fresh clone: make signoff stopped after base and release 1.1 compared equal and the first checks; signoff --release SIGNOFF PASS 30 passed with the record check; figures equal to run 26; 71 min; core skew at SS stays open
 28_grade_skew_pads,1e193ac,route,,,,0,0,,core skew of the 1.5 GHz grade: D pads in the tree stage by placement estimate 83.6 ps skew 389.0 ps insertion on the routed layout (dropped); E BUFx4 pads on 15 early clock nets (174 registers) on the routed layout 56.7 ps skew 367.1 ps insertion at SS by the clock report; router 0 violations; slack and sign-off not run; not in the flow

@@ -30,8 +30,10 @@ builds and the hand-off read-back passing. The project's clock report
 misses one target: the core clock skew at SS is 64.2 ps against 60 ps
 (runs 25 and 26, listed in `signoff/pending`), so `make signoff
 GRADE=1500` ends with an error and the grade is not signed off. The
-release run (`--release`) of the grade was not made. See
-[Release 1.2](#release-12).
+release run, `signoff run signoff/ufr_1500.toml --release` on a build
+from a fresh clone of commit 211b22a with an empty home folder (run 27),
+gave SIGNOFF PASS with 30 checks, the record check among them, and every
+figure equal to run 26's. See [Release 1.2](#release-12).
 
 **1.41 GHz grade, release 1.1: signed off.** Release 1.1 is commit
 cc34bdd (see [Release 1.1](#release-11)). It fixes the drop
@@ -163,8 +165,12 @@ Runs 23 to 26 record the gap of release 1.1's layout at the new clock
 (-21.9 ps on 36 endpoints), the first build, the clock tree attempts and
 the clean-checkout sign-off. The grade's views are in `build/g1500/handoff`
 after `make handoff GRADE=1500`, and `doc/integration.rst` (1.5 GHz grade)
-says what the chip changes to take them. Open for the grade: the core
-skew at SS; the release run; and the weaknesses listed for release 1.1
+says what the chip changes to take them. The release run (run 27) passed
+the sign-off command on a fresh clone's build; in that clone the `make
+signoff GRADE=1500` run was stopped after the base and release 1.1 had
+compared equal, so that the release run could run alone, and run 26
+stands for the grade's measurements and read-back. Open for the grade: the core
+skew at SS; and the weaknesses listed for release 1.1
 below, which hold for it too. Run 28 records two more attempts on the
 skew: pads placed in the tree stage by the placement estimate made it
 worse (83.6 ps), and a buffer after the driver of each of the 15
