@@ -858,8 +858,8 @@ Open items
   60 ps: the root gates' free-running registers and the register block's
   counters are clocked at about 303 ps and two descriptor queue entries at
   362 to 367 ps. Insertion at SS (367.1 ps) and the skew at FF (48.5 ps)
-  meet their limits. The grade's release run (``--release``) is not
-  recorded.
+  meet their limits. The sign-off command passes on the grade in a clean
+  checkout (run 26) and in its release run (run 27).
 - Sign-off: the whole sign-off of release 1.1 from a clean checkout
   gives SIGNOFF PASS, and the release run gives SIGNOFF PASS (see the
   Release 1.1 section of the project overview). Four mutants of its draw
