@@ -13,8 +13,15 @@ GRADE_PIN_DEF  := $(PNR_1410_DIR)/final.def
 GRADE_EXTRA_place  := flow/scan_stitch.tcl
 GRADE_EXTRA_cts    := flow/corners.tcl flow/vt_swap.tcl
 GRADE_EXTRA_route  := flow/corners.tcl flow/vt_swap.tcl
+GRADE_EXTRA_clock_pad := flow/corners.tcl flow/changes.tcl flow/vt_swap.tcl
 GRADE_EXTRA_eco    := flow/corners.tcl flow/changes.tcl flow/vt_swap.tcl
 GRADE_EXTRA_finish := flow/corners.tcl flow/vt_swap.tcl
+
+# The clock pads on the routed layout (flow/clock_pad.tcl, run 28): a
+# buffer after the driver of each core clock net whose registers are all
+# clocked before PAD_FLOOR ps and none after PAD_CEILING ps at the slow
+# corner; the ECO stage then repairs from the padded database
+GRADE_PAD_SETTINGS := PAD_FLOOR=310 PAD_CEILING=340 PAD_CELL=BUFx4_ASAP7_75t_L
 
 # Settings of the grade's stages: the SLVT rule of flow/vt_swap.tcl and
 # the memories' clock buffers beside their leaves (flow/cts.tcl)
@@ -30,7 +37,7 @@ $(PNR_1500_DIR)/$(2).odb: $(PNR_1500_DIR)/$(2).sha256
 	RESULTS_DIR=$(PNR_1500_DIR) NETLIST=$(GRADE_NETLIST) SDC_FILE=$(GRADE_FLOW_SDC) \
 	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(GRADE_SETTINGS) $(4) \
 	  laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
-	  2>&1 | tee $(PNR_1500_DIR)/$(2).log | grep -Ei '^(wrote|error|pins|eco:|slvt:|[a-z_]+: setup|router violations)'
+	  2>&1 | tee $(PNR_1500_DIR)/$(2).log | grep -Ei '^(wrote|error|pins|eco:|pad:|slvt:|[a-z0-9_]+: setup|router violations)'
 endef
 
 $(eval $(call grade_stage,floorplan,1_floorplan,$(GRADE_NETLIST) $(GRADE_PIN_DEF),PIN_DEF=$(GRADE_PIN_DEF)))
@@ -39,7 +46,8 @@ $(eval $(call grade_stage,scan_swap,3_scan,$(PNR_1500_DIR)/2_pdn.odb))
 $(eval $(call grade_stage,place,4_place,$(PNR_1500_DIR)/3_scan.odb))
 $(eval $(call grade_stage,cts,5_cts,$(PNR_1500_DIR)/4_place.odb))
 $(eval $(call grade_stage,route,6_route,$(PNR_1500_DIR)/5_cts.odb))
-$(eval $(call grade_stage,eco,6_eco,$(PNR_1500_DIR)/6_route.odb))
+$(eval $(call grade_stage,clock_pad,6_pad,$(PNR_1500_DIR)/6_route.odb,$(GRADE_PAD_SETTINGS)))
+$(eval $(call grade_stage,eco,6_eco,$(PNR_1500_DIR)/6_pad.odb,ECO_INPUT=6_pad))
 $(eval $(call grade_stage,finish,final,$(PNR_1500_DIR)/6_eco.odb))
 
 $(PNR_1500_DIR)/3_scan.def: $(PNR_1500_DIR)/3_scan.odb ;
