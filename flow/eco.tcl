@@ -13,6 +13,11 @@ if {[info exists ::env(ECO_INPUT)]} {
 } else {
   set start_stage 6_route
 }
+# Setup margin of the repair in ps: 5 unless ECO_SETUP_MARGIN gives another
+set setup_margin 5
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set ::clock_tree_built 1
 open_corners $start_stage
 set block [ord::get_db_block]
@@ -151,7 +156,7 @@ if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before
   repair_design
 }
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} {
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin $setup_margin
   slvt_swap eco 0
 }
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < 0} {
