@@ -47,7 +47,7 @@ $(eval $(call grade_stage,place,4_place,$(PNR_1500_DIR)/3_scan.odb))
 $(eval $(call grade_stage,cts,5_cts,$(PNR_1500_DIR)/4_place.odb))
 $(eval $(call grade_stage,route,6_route,$(PNR_1500_DIR)/5_cts.odb))
 $(eval $(call grade_stage,clock_pad,6_pad,$(PNR_1500_DIR)/6_route.odb,$(GRADE_PAD_SETTINGS)))
-$(eval $(call grade_stage,eco,6_eco,$(PNR_1500_DIR)/6_pad.odb,ECO_INPUT=6_pad))
+$(eval $(call grade_stage,eco,6_eco,$(PNR_1500_DIR)/6_pad.odb,ECO_INPUT=6_pad ECO_SETUP_MARGIN=15))
 $(eval $(call grade_stage,finish,final,$(PNR_1500_DIR)/6_eco.odb))
 
 $(PNR_1500_DIR)/3_scan.def: $(PNR_1500_DIR)/3_scan.odb ;
