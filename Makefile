@@ -291,7 +291,8 @@ check-handoff: $(handoff_views) $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(CHEC
 	done; \
 	exit $$status
 
-# Make every clock-to-output arc of the fast view a tenth slower
+# Make every clock-to-output arc of the fast view a tenth slower, then give
+# the fast view's core clock a minimum period 1 ps over the clock's period
 check-handoff-bad: $(handoff_views) $(CHECKS_DIR)/figures/handoff_layout_FF.txt
 	@mkdir -p $(CASES_DIR)/handoff_bad
 	@echo "handoff: fast view with slower clock-to-output, expecting a failure"
@@ -303,7 +304,15 @@ check-handoff-bad: $(handoff_views) $(CHECKS_DIR)/figures/handoff_layout_FF.txt
 	grep -E '^FAIL' $(CASES_DIR)/handoff_bad/readback.log
 	grep -q '^FAIL  pb_\*_o latest clock-to-output at FF' $(CASES_DIR)/handoff_bad/readback.log
 	grep -q '^FAIL  pb_\*_o earliest clock-to-output at FF' $(CASES_DIR)/handoff_bad/readback.log
-	@echo "hand-off read-back failed on its bad view as expected"
+	@echo "handoff: fast view whose core clock needs 1 ps more than its period, expecting a failure"
+	python3 tests/cases/handoff_bad/raise_minimum_period.py $(HANDOFF_DIR)/ufr_fast.lib \
+	  $(CASES_DIR)/handoff_bad/ufr_fast_period.lib clk_core_i $$(awk '/create_clock/ && /clk_core_i/ {for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) + 1}' $(HANDOFF_DIR)/ufr_func_fast.sdc)
+	! $(handoff_check_env) CHECKS_DIR=$(CASES_DIR)/handoff_bad READBACK_SIDE=views CORNER=FF \
+	  HANDOFF_LIB=$(CASES_DIR)/handoff_bad/ufr_fast_period.lib READBACK_LAYOUT=$(CHECKS_DIR)/figures/handoff_layout_FF.txt \
+	  $(check_session) checks/handoff_readback.tcl > $(CASES_DIR)/handoff_bad/readback_period.log 2>&1
+	grep -E '^FAIL' $(CASES_DIR)/handoff_bad/readback_period.log
+	grep -q '^FAIL  clk_core_i minimum period in the view at FF' $(CASES_DIR)/handoff_bad/readback_period.log
+	@echo "hand-off read-back failed on its bad views as expected"
 
 # Check the base against release 1.0 and release 1.1 against its sign-off build, then run the grade's whole
 # sign-off, its own measurements and the hand-off read-back, outside CI; SIGNOFF_FLAGS=--record renews

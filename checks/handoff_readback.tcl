@@ -269,6 +269,38 @@ result [expr {[llength $unlinked] == 0 && [llength $extra] == 0}] "same pins in 
 # Time the wrapper with the mode's hand-off constraints
 puts "reading $sdc_file"
 read_sdc $sdc_file
+
+# The view's minimum period of each clock port, against the clock's period
+# The level above checks the clock pin's minimum_period arc against its own
+# clock, so a view whose paths inside need more than the period fails there.
+set in [open $lib_file]
+set lib_text [read $in]
+close $in
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_full_name $source]
+    set period [get_property $clock period]
+    set start [string first "pin(\"$port\")" $lib_text]
+    set minimum {}
+    if {$start >= 0} {
+      set end [string first "pin(" $lib_text [expr {$start + 4}]]
+      if {$end < 0} {
+        set end [string length $lib_text]
+      }
+      set text [string range $lib_text $start $end]
+      set at [string first "timing_type : minimum_period;" $text]
+      if {$at >= 0 && [regexp -start $at {values\("([-0-9.eE+]+)"\)} $text -> minimum]} {
+        figure handoff_views_${port}_minimum_period_${corner}_ps [format %.2f $minimum]
+      }
+    }
+    if {$minimum eq {}} {
+      result 0 "$port minimum period in the view at $corner" "no minimum_period arc found in $lib_file"
+      continue
+    }
+    result [expr {$minimum <= $period}] "$port minimum period in the view at $corner" \
+      [format "%.1f ps, at most the period of %s, %.1f ps" $minimum [get_full_name $clock] $period]
+  }
+}
 set timing [port_timing]
 foreach {name label} $compared {
   set value [dict get $timing $name]
