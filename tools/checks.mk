@@ -14,7 +14,7 @@ ACTIVITY_TB   := tb/power/ufr_activity_tb.sv
 ACTIVITY_DIR  := $(CHECKS_DIR)/activity
 
 # An empty LAYOUT_SPEF on the command line estimates parasitics from placement
-check_env = CHECK_COMMIT=$(CHECK_COMMIT) FLOW_HOME=$(FLOW_HOME) LAYOUT_SDC=$(FUNC_SDC) LAYOUT_VIEWS=$(PNR_DIR)/views \
+check_env = CHECK_COMMIT=$(CHECK_COMMIT) CHECKS_DIR=$(CHECKS_DIR) FLOW_HOME=$(FLOW_HOME) LAYOUT_SDC=$(FUNC_SDC) LAYOUT_VIEWS=$(PNR_DIR)/views \
   $(if $(filter undefined,$(origin LAYOUT_SPEF)),,LAYOUT_SPEF="$(LAYOUT_SPEF)")
 check_session = openroad -exit -no_init -threads $(CHECK_THREADS)
 check_lines = grep --line-buffered -E '^(PASS|FAIL|note|figure|reading|lane|clk_|idle|full|highest|cells|core|utilization|  )'
