@@ -619,8 +619,9 @@ the grade takes the levers in this order, and no RTL change:
    ratio from 9.5% to about 13.6%, so the share is kept to what the paths
    need and the ratio is measured at TT and SS.
 2. Sizing and buffering at the new clock, with the flow's margins: 5 ps
-   of setup at every repair, 10 ps of hold after the tree and 5 ps at
-   global route and in the ECO stage.
+   of setup at every repair (15 ps in the grade's ECO stage, see below),
+   10 ps of hold after the tree and 5 ps at global route and in the ECO
+   stage.
 3. Synthesis, placement and trees rebuilt at the new clock in the
    released outline and pins, with the floorplan scripts unchanged and
    the pins copied from release 1.1's final layout.
@@ -637,7 +638,17 @@ between the root gates' free-running registers and the register block's
 counters (303 ps) and two descriptor queue entries (367 ps). A balanced
 tree without skew on purpose, other tree settings and a trim of the tree
 on the routed wires left the skew between 61 and 67 ps and are recorded
-in run 25. The skew at SS stays open; at FF it is 48.5 ps.
+in run 25. Pads placed by the tree stage's own estimate made it worse
+(83.6 ps, run 28), since the placement estimate ranks the early registers
+differently from the routed wires. The grade therefore pads on the routed
+layout: a clock pad stage after routing gives each core clock net whose
+registers include one clocked before 310 ps and none after 340 ps at SS
+one buffer after its driver (15 nets, 174 registers), and the ECO stage
+then repairs from it. The skew at SS is then 56.0 ps, with insertion
+unchanged at 367.3 ps (run 29). The pads launch some register block
+paths about 20 ps later, so the grade's ECO stage repairs setup to 15 ps
+rather than 5: with 5, the hand-off view's extraction read one counter
+path 0.3 ps over the period.
 
 The flow and sign-off extract the routed wires differently. Sign-off read
 release 1.1's setup 3.8 ps below the flow's figure and the grade's first
