@@ -802,12 +802,12 @@ shows without judging.
 
 The 1.5 GHz grade (release 1.2) is the same block, built from release
 1.1's RTL and laid out again for a core clock of 0.666 ns, in release
-1.1's outline and with its pins. It is not signed off: its core clock
-skew at SS is 64.2 ps against the specification's 60 ps (see `Open
-items`_). Every figure in this section is of run 26 (a clean checkout of
-commit 7ca59f6, whose build inputs the later commits keep); ``make handoff
-GRADE=1500`` gathers its views into ``build/g1500/handoff``, with the same
-file names as release 1.1's.
+1.1's outline and with its pins. The sign-off command gives SIGNOFF PASS
+on it from a clean checkout (run 30), and the project's measurements
+and the read-back of its views pass. Every figure in this section is of
+run 30 (a clean checkout of commit 4dfc8d2, whose build inputs the later
+commits keep); ``make handoff GRADE=1500`` gathers its views into
+``build/g1500/handoff``, with the same file names as release 1.1's.
 
 What the chip changes to take it:
 
@@ -819,20 +819,25 @@ What the chip changes to take it:
   hand-off constraints of each corner are written from them.
 - Liberty. The views have the same cell, pins and arc types as release
   1.1's, with new delays. The minimum period of ``clk_core_i`` in the SS
-  view is 639.7 ps (686.1 ps in 1.1). The core clock tree arc at SS is
-  264.8 ps at its earliest and 361.4 ps at its latest register (276.6 and
+  view is 657.9 ps (686.1 ps in 1.1, against 709), and 436.0 ps in the FF
+  view. The core clock tree arc at SS, at the smallest input slew, is
+  273.4 ps at its earliest and 361.4 ps at its latest register (276.6 and
   362.4 ps in 1.1), and the control tree 302.1 ps (327.7 ps). The
-  clock-to-output arcs of ``pb_*_o`` are earlier at SS, by about 65 to
-  80 ps on average; time your paths with the grade's views, not 1.1's.
+  clock-to-output arcs of the ``pb_*_o`` outputs at SS (the larger of rise
+  and fall at the smallest load and slew) differ from 1.1's by -72.7 to
+  +41.6 ps, -1.7 ps on average: ``pb_sop_o``, ``pb_valid_o``,
+  ``pb_eop_o``, ``pb_empty_o`` and ``pb_queue_o`` are 28 to 67 ps
+  earlier, ``pb_time_o`` about 12 ps later, ``pb_data_o`` the same on
+  average. Time your paths with the grade's views, not 1.1's.
 - Scan. The chains were stitched again by location on the new placement:
   take ``ufr_scan_chains.txt`` of the grade, not 1.1's. The chain count,
   ports and shift timing are unchanged.
 - Power and IR drop. On the sustained run at TT the block draws 131.4 mW
   (117.7 mW in the memories, 3.14 mW of leakage), against 129.0 mW for
-  1.1. Its own static drop is 0.80% on its worst rail (5.57 mV), against
-  0.74%, so your grid down to the M7 straps may drop at most 2.20% on
-  that rail. The idle cell power is 6.1% of full load at TT (0.94 of
-  15.40 mW) and 9.7% at SS (1.23 of 12.74 mW). As for 1.1, the memory
+  1.1. Its own static drop is 0.81% on its worst rail (5.68 mV), against
+  0.74%, so your grid down to the M7 straps may drop at most 2.19% on
+  that rail. The idle cell power is 6.3% of full load at TT (0.97 of
+  15.46 mW) and 9.8% at SS (1.26 of 12.79 mW). As for 1.1, the memory
   figures rest on the memories' typical-only view and stated power and
   are estimates.
 
@@ -848,18 +853,20 @@ What is equal to release 1.1:
   ports: the RTL is release 1.1's.
 
 ``make check-handoff GRADE=1500`` read the grade's views back against its
-routed layout in run 26: all 20 items at SS and FF agree within 5 ps.
+routed layout in run 30: all 20 items at SS and FF agree within 5 ps, and
+each clock port's minimum period in the SS and FF views is within its
+clock's period.
 
 Open items
 ----------
 
-- The 1.5 GHz grade is not signed off. The sign-off command gives SIGNOFF
-  PASS on it (run 26), but the core clock skew at SS is 64.2 ps against
-  60 ps: the root gates' free-running registers and the register block's
-  counters are clocked at about 303 ps and two descriptor queue entries at
-  362 to 367 ps. Insertion at SS (367.1 ps) and the skew at FF (48.5 ps)
-  meet their limits. The sign-off command passes on the grade in a clean
-  checkout (run 26) and in its release run (run 27).
+- The 1.5 GHz grade's core clock tree is padded on the routed layout: 15
+  core clock nets, whose 174 registers (the root gates' free-running
+  registers, the reset synchronizers and the register block's drain and
+  counter registers) were clocked earliest, each got one buffer after its
+  driver, which brought the core skew at SS from 64.2 to 56.0 ps (runs 28
+  to 30). The skew at SS keeps 4.0 ps to its limit; any rebuild of the
+  grade's tree needs the pad stage again.
 - Sign-off: the whole sign-off of release 1.1 from a clean checkout
   gives SIGNOFF PASS, and the release run gives SIGNOFF PASS (see the
   Release 1.1 section of the project overview). Four mutants of its draw
