@@ -32,3 +32,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 28_grade_skew_pads,1e193ac,route,,,,0,0,,core skew of the 1.5 GHz grade: D pads in the tree stage by placement estimate 83.6 ps skew 389.0 ps insertion on the routed layout (dropped); E BUFx4 pads on 15 early clock nets (174 registers) on the routed layout 56.7 ps skew 367.1 ps insertion at SS by the clock report; router 0 violations; slack and sign-off not run; not in the flow
 29_grade_clock_pad_stage,04e37c0,route,20.4,0,6.9,0,0,,clock pad stage in the 1.5 GHz grade flow (15 BUFx4 on early core clock nets after routing) and ECO setup margin 15 ps: core skew at SS 56.0 ps (was 64.2) insertion 367.3 ps; sign-off routing slack frozen pass; make checks and read-back pass; a 5 ps margin left the SS view minimum period at 666.3 ps (now 657.9)
 30_grade_pad_signoff,4dfc8d2,signoff,20.4,0,6.9,0,0,14877,1.5 GHz grade with the clock pad stage from a clean checkout: SIGNOFF PASS 29 passed; base and release 1.1 equal; make checks all passed (core skew at SS 56.0 ps insertion 367.3 ps); read-back passes; --record renewed the grade rows; 137 min beside the CI rehearsal
+31_grade_pad_release_run,4dfc8d2,signoff,20.4,0,6.9,0,0,14877,1.5 GHz grade release run on the build of run 30: SIGNOFF PASS 30 passed with the record check; figures equal to run 30; 67 min
