@@ -10,8 +10,8 @@ SRAM macros, in two grades with the same outline and pins: 1.41 GHz
 
 ![Routed layout](doc/layout_1500.png)
 
-The picture is the routed layout of the 1.5 GHz grade (run 26, commit
-7ca59f6), with its M4 and M5 wiring, drawn by `make picture GRADE=1500`
+The picture is the routed layout of the 1.5 GHz grade (run 30, commit
+4dfc8d2), with its M4 and M5 wiring, drawn by `make picture GRADE=1500`
 (flow/picture.tcl, reduced for this page): frame banks on the south edge,
 LLID tables and counter banks in the north-east, lane pins on the west
 edge, stream pins on the east edge. `make picture` draws release 1.1's
@@ -20,20 +20,19 @@ layout into `doc/layout.png`.
 `make signoff` signs off release 1.1 (`signoff/ufr.toml`), and
 `make signoff GRADE=1500` the 1.5 GHz grade (`signoff/ufr_1500.toml`).
 
-**1.5 GHz grade, release 1.2: not signed off.** Release 1.2 is the
-commit that lands this README. Its build inputs are those of commit
-7ca59f6, from which `make signoff GRADE=1500` in a clean checkout (run 26)
-gave SIGNOFF PASS with 29 checks, the frozen check against release 1.1's
-layout among them (ports, pins, pin order and outline kept), with
-release 1.0's base and release 1.1 rebuilt equal to their sign-off
-builds and the hand-off read-back passing. The project's clock report
-misses one target: the core clock skew at SS is 64.2 ps against 60 ps
-(runs 25 and 26, listed in `signoff/pending`), so `make signoff
-GRADE=1500` ends with an error and the grade is not signed off. The
-release run, `signoff run signoff/ufr_1500.toml --release` on a build
-from a fresh clone of commit 211b22a with an empty home folder (run 27),
-gave SIGNOFF PASS with 30 checks, the record check among them, and every
-figure equal to run 26's. See [Release 1.2](#release-12).
+**1.5 GHz grade, release 1.2: signed off.** Release 1.2 is the commit
+that lands this README; its build inputs are those of commit 4dfc8d2.
+From a fresh clone of 4dfc8d2 with an empty build link and an empty home
+folder, `make signoff GRADE=1500 SIGNOFF_FLAGS="--record -j 6" THREADS=8`
+(run 30) rebuilt release 1.0's base and release 1.1, found both equal to
+their sign-off builds, and gave SIGNOFF PASS with 29 checks for the
+grade, the frozen check against release 1.1's layout among them (ports,
+pins, pin order and outline kept); the project's measurements (`make
+checks`) and the hand-off read-back passed. Then the release run on that
+build, `signoff run signoff/ufr_1500.toml --release`, gave SIGNOFF PASS
+with 30 checks, the record check among them, and every figure equal
+(run 31). Nothing
+is listed in `signoff/pending`. See [Release 1.2](#release-12).
 
 **1.41 GHz grade, release 1.1: signed off.** Release 1.1 is commit
 cc34bdd (see [Release 1.1](#release-11)). It fixes the drop
@@ -144,41 +143,39 @@ from 1.1's final layout. No RTL changed, and the bench is as released:
 every bench, gate-level and mutant run of `signoff/ufr_1500.toml` ran at
 the grade's clocks and passed, with a load of 83.2%.
 
-| Target | Limit | 1.5 GHz grade (run 26, commit 7ca59f6) | Release 1.1 (run 21, commit 7254925) |
+| Target | Limit | 1.5 GHz grade (run 30, commit 4dfc8d2) | Release 1.1 (run 21, commit 7254925) |
 |---|---|---|---|
-| Setup, sign-off | slack >= 0 at 666 ps (709 ps for 1.1) | +19.5 ps (func SS) | +17.3 ps |
-| Hold, sign-off | slack >= 0 | +5.8 ps (FF) | +4.3 ps |
-| Core clock insertion at SS | <= 380 ps | 367.1 ps | 360.2 ps |
-| Core clock skew at SS / FF | <= 60 ps | **64.2 ps (missed)** / 48.5 ps | 52.8 / 34.9 ps |
+| Setup, sign-off | slack >= 0 at 666 ps (709 ps for 1.1) | +20.4 ps (func SS) | +17.3 ps |
+| Hold, sign-off | slack >= 0 | +6.9 ps (FF) | +4.3 ps |
+| Core clock insertion at SS | <= 380 ps | 367.3 ps | 360.2 ps |
+| Core clock skew at SS / FF | <= 60 ps | 56.0 / 38.4 ps (64.2 / 48.5 ps before the clock pad stage, run 26) | 52.8 / 34.9 ps |
 | Lane insertion / spread at SS | <= 150 / 25 ps | at most 132.0 / 7.5 ps | 135.0 / 14.8 ps |
 | Sustained load | 82.7 to 83.8% (88.0% for 1.1) | 83.2% | 88.6% |
 | SLVT share | <= 25% | 0.1% | 0% |
-| Idle cell power, TT / SS | <= 15% | 6.1% / 9.7% | 6.3% / 9.5% |
-| Static IR drop | <= 3% per rail | 0.80% worst rail | 0.74% |
+| Idle cell power, TT / SS | <= 15% | 6.3% / 9.8% | 6.3% / 9.5% |
+| Static IR drop | <= 3% per rail | 0.81% worst rail (5.68 mV) | 0.74% |
 | Power at TT | none set | 131.4 mW (117.7 mW memories, 3.14 mW leakage) | 129.0 mW |
 | Starting utilization | 63% | 62.1% | 62.1% |
 | Die | 211.68 x 252.72 um | 211.68 x 252.72 um, pins and order as 1.1 (frozen check) | the same |
-| Placed cells | about 85,000 planned | 82,462 | 76,957 |
+| Placed cells | about 85,000 planned | 82,489 | 76,957 |
+| Views' minimum period of `clk_core_i` at SS | at most the period | 657.9 ps (666 ps) | 686.1 ps (709 ps) |
 | Mutants, all / control | 85% / 70% | 26 of 30 / 18 of 20 | the same |
 
 Runs 23 to 26 record the gap of release 1.1's layout at the new clock
 (-21.9 ps on 36 endpoints), the first build, the clock tree attempts and
-the clean-checkout sign-off. The grade's views are in `build/g1500/handoff`
-after `make handoff GRADE=1500`, and `doc/integration.rst` (1.5 GHz grade)
-says what the chip changes to take them. The release run (run 27) passed
-the sign-off command on a fresh clone's build; in that clone the `make
-signoff GRADE=1500` run was stopped after the base and release 1.1 had
-compared equal, so that the release run could run alone, and run 26
-stands for the grade's measurements and read-back. Open for the grade: the core
-skew at SS; and the weaknesses listed for release 1.1
-below, which hold for it too. Run 28 records two more attempts on the
-skew: pads placed in the tree stage by the placement estimate made it
-worse (83.6 ps), and a buffer after the driver of each of the 15
-earliest core clock nets of the routed layout (`flow/clock_pad.tcl`, a
-trial that no stage runs) gave 56.7 ps at SS with the insertion unchanged
-at 367.1 ps, with only the clock report and the router's count read on
-it. Taking it into the grade's flow and signing the result off is the
-next step.
+a first clean-checkout sign-off, which passed the sign-off command but
+left the core skew at SS at 64.2 ps (run 27 is its release run). Run 28
+records two more attempts on the skew, and run 29 the one taken: a clock
+pad stage after routing (`flow/clock_pad.tcl`) gives each core clock net
+whose registers are all clocked early one buffer after its driver (15
+nets, 174 registers), and the ECO stage then repairs from it with a
+15 ps setup margin, so that the hand-off views' minimum period stays
+under the core period. Run 30 is the clean-checkout sign-off of that
+flow, and run 31 its release run. The grade's views are in
+`build/g1500/handoff` after `make handoff GRADE=1500`, and
+`doc/integration.rst` (1.5 GHz grade) says what the chip changes to take
+them. The weaknesses listed for release 1.1 below hold for the grade too;
+its core skew at SS keeps 4.0 ps to its limit.
 
 ## Release 1.1
 
@@ -243,13 +240,13 @@ says which tool runs each step. The ASAP7 platform is read from
 |---|---|
 | `make` | Both grades: release 1.1 as below, then the 1.5 GHz grade (`make GRADE=1500`) |
 | `make build` | The base (release 1.0's RTL through synthesis, floorplan, power grid, scan flop swap and stitching, placement, clock trees, routing, the ECO stage and fill, in `build/base`), synthesis of the RTL and of the patch, the patch stage on the routed base, the ECO stage, fill, GDS, the hand-off views and the picture |
-| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, the root gate assertions on their bad case, mutants, synthesis with its equivalence proof, the base layout with the early sign-off run on its placement, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the comparison of the base with release 1.0 (`check-base`) with its bad case, the patch, ECO and final stages, the sign-off command's routing, slack and frozen checks on the patched layout, and the equivalence proof of the patched netlist; then the same for the 1.5 GHz grade (`make ci-grade GRADE=1500`: its bench, synthesis with its equivalence proof, placement with the early sign-off run and the floorplan check, scan shift, routing, ECO and final stages with the sign-off routing, slack and frozen checks, the equivalence proof of its routed netlist) and `check-1410` with its bad case. A rehearsal of `.ci/run` in a clean checkout of commit e75d29f took 81 minutes with other runs beside it |
+| `make test` | The test command, which CI runs: lint, the sign-off command's lock, design, bench and coverage checks, the root gate assertions on their bad case, mutants, synthesis with its equivalence proof, the base layout with the early sign-off run on its placement, the floorplan and scan check with its bad case, the scan shift simulation with its bad case, the comparison of the base with release 1.0 (`check-base`) with its bad case, the patch, ECO and final stages, the sign-off command's routing, slack and frozen checks on the patched layout, and the equivalence proof of the patched netlist; then the same for the 1.5 GHz grade (`make ci-grade GRADE=1500`: its bench, synthesis with its equivalence proof, placement with the early sign-off run and the floorplan check, scan shift, routing, clock pad, ECO and final stages with the sign-off routing, slack and frozen checks, the equivalence proof of its routed netlist) and `check-1410` with its bad case. A rehearsal of `.ci/run` in a clean checkout of commit 24d902e took 75 minutes and passed, with the grade's clean-checkout sign-off beside it; commit 4dfc8d2 changed only the measurements' figure folder, which CI does not run |
 | `make sim-TEST` | One testbench run in the simulator, for example `make sim-sustained` |
 | `make model` | The two protocol models (needs the Debian package rumur), outside CI |
 | `make handoff` | The hand-off views in `build/handoff` (GDS, LEF, Liberty, SPEF and SDC per corner, netlist, scan chains, lane and idle power reports, manifest); `make check-handoff` reads them back against the routed layout, and `make check-handoff-bad` shows that check failing on a bad view |
 | `make check-base` | Compares the rebuilt base with release 1.0: its RTL, synthesized netlist, final netlist, DEF and LEF (`flow/eco/release_1_0.sha256`); `make check-base-bad` shows it failing on a fixed decoder |
 | `make check-1410` | Compares release 1.1's synthesized and final netlists, final DEF and LEF with its sign-off build (run 21) by SHA-256 (`flow/eco/release_1_1.sha256`); `make check-1410-bad` shows it failing on a changed DEF |
-| `make GRADE=1500` | The 1.5 GHz grade alone: synthesis at 0.666 ns, then floorplan (release 1.1's outline, pins copied from its final layout), power grid, scan, placement, clock trees, routing, the ECO stage and the final views in `build/g1500`; any other target takes `GRADE=1500` the same way (`make checks GRADE=1500`, `make handoff GRADE=1500`) |
+| `make GRADE=1500` | The 1.5 GHz grade alone: synthesis at 0.666 ns, then floorplan (release 1.1's outline, pins copied from its final layout), power grid, scan, placement, clock trees, routing, the clock pad stage, the ECO stage and the final views in `build/g1500`; any other target takes `GRADE=1500` the same way (`make checks GRADE=1500`, `make handoff GRADE=1500`) |
 | `make grade-gap` | Times release 1.1's routed layout with the grade's clocks and writes the failing endpoints by class (run 23) |
 | `make signoff` | The base comparison, the whole sign-off, then the project's own measurements (`make checks`: reset check in four states, lane and clock reports, idle power ratio, SLVT share, utilization; `make checks-bad` shows each failing on its bad case), then the hand-off and its read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
