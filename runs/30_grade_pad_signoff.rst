@@ -42,37 +42,81 @@ Because those two files had changed by the time the measurements and the
 hand-off ran, the figures files and the hand-off manifest name the
 commit as ``4dfc8d2-dirty``: the build inputs are those of 4dfc8d2.
 
-Figures of the sign-off report (``report.json``):
+Figures against release 1.1
+---------------------------
+
+Sign-off figures are from each run's ``report.json``; clock, lane, idle,
+SLVT and utilization figures from ``make checks``. Release 1.1's are
+those of run 21 (commit 7254925); run 26 (the grade before the clock
+pad stage) is given where a figure moved.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 30
-     - Run 26 (before the clock pad stage)
-   * - Setup, func SS / TT / FF
-     - +20.4 / +89.8 / +95.6 ps
-     - +19.5 ps at SS
-   * - Hold, func FF / TT / SS
-     - +6.9 / +13.8 / +26.3 ps
-     - +5.8 ps at FF
-   * - Power at TT, memories, leakage
-     - 131.44 mW, 117.71 mW, 3.14 mW
-     - 131.38 mW
-   * - Static IR drop, worst rail
-     - 0.81% (5.68 mV)
-     - 0.80%
-   * - Placed cells, cell area
-     - 82,489, 14,876.6 um2
-     - 82,462, 14,872.6 um2
+     - Release 1.1 (run 21)
+     - 1.5 GHz grade (this run)
+   * - Core period
+     - 709 ps
+     - 666 ps
+   * - Setup, sign-off, func SS, worst path
+     - +17.3 ps, ``pb_ready_i`` to the stream register
+     - +20.4 ps, ``u_block_dec.s1_select_o[5]`` to
+       ``u_aligner.g_port[0].crc_port_q[29]`` (run 26: +19.5 ps)
+   * - Setup at TT / FF
+     - -
+     - +89.8 / +95.6 ps, ``lane1_data_i[8]`` to ``u_lane1_rx.fall_q[8]``
+   * - Hold, sign-off, func FF, worst path
+     - +4.3 ps
+     - +6.9 ps, ``g_queue[4]`` descriptor entry 7 to entry 17 (scan
+       input, ``desc_q[43]``) (run 26: +5.8 ps)
+   * - Hold at SS / TT
+     - -
+     - +26.3 ps, ``u_lane0_fifo.u_drop_sync.stage2_q[0]`` to
+       ``u_lane_arb.abort_request_q[1]`` (scan input) / +13.8 ps
+   * - Minimum period of ``clk_core_i`` in the SS view
+     - 686.1 ps
+     - 657.9 ps (run 26: 639.7 ps)
+   * - SLVT share
+     - 0%
+     - 0.1% (42 cells, on setup paths between gated registers, by the
+       rule of ``flow/vt_swap.tcl``)
+   * - Synthesized / placed cells
+     - 52,480 / 76,957
+     - 52,578 / 82,489 (15 of them clock pads)
+   * - Standard-cell area
+     - -
+     - 14,876.6 um2
+   * - Starting utilization
+     - 62.1%
+     - 62.1%
+   * - Core insertion at SS / skew at SS / skew at FF
+     - 360.2 / 52.8 / 34.9 ps
+     - 367.3 / 56.0 / 38.4 ps (run 26: 367.1 / 64.2 / 48.5 ps)
+   * - Lane insertion at SS, most / spread, most
+     - 135.0 / 14.8 ps
+     - 132.0 / 7.5 ps
+   * - Idle ratio TT / SS
+     - 6.3% / 9.5%
+     - 6.3% (0.97 of 15.46 mW) / 9.8% (1.26 of 12.79 mW)
+   * - Power at TT / memories / leakage
+     - 129.0 mW / 115.5 mW / -
+     - 131.44 mW / 117.71 mW / 3.14 mW
+   * - Static IR drop, VDD / VSS
+     - 0.70% (4.9 mV) / 0.74% (5.21 mV)
+     - 0.63% (4.43 mV) / 0.81% (5.68 mV), both worst at
+       ``clkbuf_0__026609_``
    * - Frozen check against release 1.1
+     - (against release 1.0: 72 cells added, 0 removed, resized or moved)
      - ports, pins, pin order, outline kept; 14,200 cells added, 8,668
        removed, 32,648 resized, 68,143 moved, 92,117 nets rerouted
-     - the same items kept
+   * - Sustained load
+     - 88.6%
+     - 83.2% (goal 82.7 to 83.8)
    * - Mutants, all / control
-     - 86.7% / 90%
-     - the same
+     - 26 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20
    * - DRC
-     - 0 judged violations; 73,960 markers in 14 rules that stock blocks
-       also break, not judged; 115 of 572 windows
-     -
+     - 0 judged; 69,401 markers in 13 stock rules not judged
+     - 0 judged; 73,960 markers in 14 stock rules not judged; 115 of
+       572 windows
