@@ -800,7 +800,8 @@ shows without judging.
 1.5 GHz grade
 -------------
 
-The 1.5 GHz grade (release 1.2) is the same block, built from release
+The 1.5 GHz grade (release 1.2, commit 08795b0, with the build inputs
+of commit 4dfc8d2) is the same block, built from release
 1.1's RTL and laid out again for a core clock of 0.666 ns, in release
 1.1's outline and with its pins. The sign-off command gives SIGNOFF PASS
 on it from a clean checkout (run 30), and the project's measurements

@@ -20,8 +20,10 @@ layout into `doc/layout.png`.
 `make signoff` signs off release 1.1 (`signoff/ufr.toml`), and
 `make signoff GRADE=1500` the 1.5 GHz grade (`signoff/ufr_1500.toml`).
 
-**1.5 GHz grade, release 1.2: signed off.** Release 1.2 is the commit
-that lands this README; its build inputs are those of commit 4dfc8d2.
+**1.5 GHz grade, release 1.2: signed off.** Release 1.2 is commit
+08795b0, whose README, integration notes and run records are final and
+whose build inputs are those of commit 4dfc8d2; the README and
+integration notes after it differ only in naming it.
 From a fresh clone of 4dfc8d2 with an empty build link and an empty home
 folder, `make signoff GRADE=1500 SIGNOFF_FLAGS="--record -j 6" THREADS=8`
 (run 30) rebuilt release 1.0's base and release 1.1, found both equal to
@@ -135,7 +137,8 @@ Open, and known weaknesses:
 
 ## Release 1.2
 
-The 1.5 GHz grade runs the core clock at 0.666 ns and the control clock at
+Release 1.2 is commit 08795b0 (build inputs of 4dfc8d2, signed off in
+runs 30 and 31). The 1.5 GHz grade runs the core clock at 0.666 ns and the control clock at
 1.332 ns; every other limit is the 1.41 GHz grade's (the plan, section
 1.5 GHz grade). It is built from release 1.1's RTL, synthesized and laid
 out again at the new clock in release 1.1's outline, with the pins copied
