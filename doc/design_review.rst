@@ -247,7 +247,7 @@ review of the plan's section on the 1.5 GHz grade.
      - None in the limits, which keep the bench and its runs as released.
        A listed item is not signed off, and the release run allows none.
      - The release run of the grade (``--release``) and every row of
-       ``signoff/pending``
+       the open-items list, ``tb/pending``
    * - B2
      - The load figure counts lane words per core cycle, so it follows the
        bench's clock, not the design. A grade that kept the 0.709 ns design
