@@ -482,20 +482,20 @@ package ufr_ref_pkg;
     endfunction
 
     // Bound the bank words in use
+    // The drain frees each word as it issues the read. Reads run at most the lookahead ahead of the beats taken, and
+    // only through frames that are sent, so a frame that may still be dropped is left out of the lower bound.
     function void bank_bounds(int port, realtime now, output int low, output int high);
-      int ahead;
-      int pending;
-      ahead = lookahead(now);
-      pending = 0;
-      low = 0;
+      int unread;
+      unread = 0;
       high = 0;
       for (int index = 0; index < expected[port].size(); index++) begin
         ufr_frame frame;
         frame = expected[port][index];
-        pending += frame.words - frame.beats_taken;
-        high += frame.words;
-        if (frame.outcome == ONLY_DELIVER && pending > ahead) low += frame.words;
+        high += frame.words - frame.beats_taken;
+        if (frame.outcome == ONLY_DELIVER || frame.beats_taken > 0) unread += frame.words - frame.beats_taken;
       end
+      low = unread - lookahead(now);
+      if (low < 0) low = 0;
     endfunction
 
     // Bound the queue level

@@ -891,6 +891,28 @@ module ufr_tb;
     $display("FIGURE window_end_ns %.0f", window_end);
   endtask
 
+  // Check FREE_WORDS against the model's bounds
+  task automatic free_words_check(int port, string what);
+    logic [31:0] value;
+    int          low;
+    int          high;
+    model.bank_bounds(port, $realtime, low, high);
+    reg_read(port_register(port, REG_FREE_WORDS), value);
+    if (value > BANK_WORDS - low || value < BANK_WORDS - high) begin
+      model.error($sformatf("%s: port %0d FREE_WORDS %0d, expected %0d to %0d", what, port, value, BANK_WORDS - high,
+                            BANK_WORDS - low));
+    end
+  endtask
+
+  // Send a port's blocks in one lane cycle of four
+  function automatic void full_rate(int port);
+    lane_word_t word;
+    while (sources[port].take(word)) begin
+      lane_raw[port / 4].push_back(word);
+      repeat (3) lane_raw[port / 4].push_back(idle_word());
+    end
+  endfunction
+
   // Drain one case and check its port
   task automatic case_done(int port, string name);
     string counts;
@@ -908,6 +930,7 @@ module ufr_tb;
     logic [31:0]    value;
     int             rounds;
     int             seen;
+    int             delivered;
     start_up();
     configure(8'hFF);
     traffic(0);
@@ -1238,7 +1261,8 @@ module ufr_tb;
     end
 
     // Fill the bank of port 3
-    // The long frame finds 40 free words, and the short one behind it must fit.
+    // The long frame finds 40 free words and the few that the drain has read ahead, and the short one behind it must
+    // fit.
     $display("errors: bank full on port 3, stream held");
     stall_begin();
     source = sources[3];
@@ -1249,24 +1273,25 @@ module ufr_tb;
     void'(source.add_frame(448, llid_of(3, 2), KIND_UNICAST, 0, 0));
     source.add_idle(1);
     wait_sent(3);
-    reg_expect(port_register(3, REG_FREE_WORDS), 32'd40, "bank full: FREE_WORDS before the long frame");
+    free_words_check(3, "bank full: before the long frame");
     void'(source.add_frame(1600, llid_of(3, 3), KIND_UNICAST, 0, 0));
     source.add_idle(1);
     void'(source.add_frame(64, llid_of(3, 0), KIND_VLAN, 0, 1));
     wait_sent(3);
-    reg_expect(port_register(3, REG_FREE_WORDS), 32'd36, "bank full: FREE_WORDS after the short frame");
+    free_words_check(3, "bank full: after the short frame");
     stall_end();
     case_done(3, "bank full");
     reg_expect(port_register(3, REG_FREE_WORDS), 32'd256, "bank full: FREE_WORDS after the drain");
 
     // Refill a nearly full bank while the drain frees it
-    // Three frames leave 67 free words, and the stream resumes after two of the eight frames behind them.
+    // Three frames leave 67 free words and those read ahead, and the stream resumes after two of the eight frames
+    // behind them.
     $display("errors: bank of port 1 refilled while the drain frees it");
     stall_begin();
     source = sources[1];
     for (int frame = 0; frame < 3; frame++) void'(source.add_frame(1000, llid_of(1, frame), KIND_UNICAST, 0, 0));
     wait_sent(1);
-    reg_expect(port_register(1, REG_FREE_WORDS), 32'd67, "bank refill: FREE_WORDS before the refill");
+    free_words_check(1, "bank refill: before the refill");
     seen = model.terminates_seen[1];
     for (int frame = 0; frame < 8; frame++) begin
       void'(source.add_frame(300 + 8 * frame, llid_of(1, frame % 4), KIND_UNICAST, 0, frame == 7));
@@ -1301,6 +1326,23 @@ module ufr_tb;
     while (model.terminates_seen[2] == seen) @(posedge clk_core);
     stall_end();
     case_done(2, "queue full");
+
+    // Send long frames back to back at the port's full rate
+    // Each frame of 4095 octets takes the whole bank, so the next one fits only in words that the drain has read.
+    $display("errors: eight frames of 4095 octets on port 3 at its full rate from %0.0f ns", $realtime);
+    set_max_length(4095);
+    source = sources[3];
+    source.pad_codeword();
+    delivered = model.frames_delivered;
+    for (int frame = 0; frame < 8; frame++) begin
+      void'(source.add_frame(4095, llid_of(3, frame % 4), KIND_UNICAST, 0, 0));
+      source.add_idle(2);
+    end
+    full_rate(3);
+    case_done(3, "long frames at full rate");
+    $display("errors: %0d of 8 long frames delivered", model.frames_delivered - delivered);
+    if (model.frames_delivered - delivered != 8) model.error("long frames: a frame of port 3 was not delivered");
+    set_max_length(DEFAULT_MAX_LENGTH);
 
     traffic(0);
     final_checks();
@@ -1629,6 +1671,47 @@ module ufr_tb;
     rst_ctrl_n = 1;
   endtask
 
+  // Reset the master and the engine while the readies are up
+  // The master in reset lowers its valids and drives another address and data, which the control edge after the
+  // readies must not take.
+  task automatic ready_reset(bit write, logic [11:0] address, logic [31:0] value, logic [11:0] other_address,
+                             logic [31:0] other_value);
+    int waited;
+    @(negedge clk_ctrl);
+    if (write) begin
+      axi_awvalid = 1;
+      axi_awaddr = address;
+      axi_wvalid = 1;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+    end else begin
+      axi_arvalid = 1;
+      axi_araddr = address;
+    end
+
+    // Wait for the readies
+    waited = 0;
+    do begin
+      @(negedge clk_ctrl);
+      if (++waited > axi_timeout) begin
+        model.error($sformatf("axi: access to %03h not accepted before the reset", address));
+        break;
+      end
+    end while ((write ? s_axil_awready_o : s_axil_arready_o) !== 1'b1);
+
+    // Assert the reset half a control cycle after the readies rise
+    rst_ctrl_n = 0;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    axi_awaddr = other_address;
+    axi_araddr = other_address;
+    axi_wdata = other_value;
+    fork_done = 1;
+    ctrl_reset_assert();
+    ctrl_reset_release();
+  endtask
+
   task automatic test_reset_ctrl();
     logic [31:0] value;
     logic [1:0]  response;
@@ -1739,6 +1822,24 @@ module ufr_tb;
     if (model.count_frames[1][index] == 0) model.error("reset_ctrl: no frames counted before the read-and-clear");
     model.count_frames[1][index] = '0;
     model.count_octets[1][index] = '0;
+
+    // Reset while the write readies are up
+    $display("reset_ctrl: reset with the write readies up, MAX_LENGTH driven in reset, at %0.0f ns", $realtime);
+    ready_reset(1, REG_DEFAULT_QUEUE, 32'h45, REG_MAX_LENGTH, 32'd1559);
+    reg_expect(REG_MAX_LENGTH, 32'(model.max_length), "reset_ctrl: MAX_LENGTH after a reset at the write readies");
+    reg_expect(REG_DEFAULT_QUEUE, {24'h0, model.default_queue},
+               "reset_ctrl: DEFAULT_QUEUE after a reset at the write readies");
+
+    // Reset while the read ready is up, with a read-and-clear counter driven
+    sources[1].missing_codeword_start();
+    sources[1].add_idle(6);
+    sources[1].end_burst();
+    wait_sent(1);
+    $display("reset_ctrl: reset with the read ready up, port 1 UNALIGNED_BLOCKS driven in reset, at %0.0f ns",
+             $realtime);
+    ready_reset(0, REG_ID, 32'h0, port_register(1, 12'(4 * CNT_UNALIGNED)), 32'h0);
+    $display("reset_ctrl: port 1 counters after the reset, expecting %s", model.count_summary(1));
+    read_port_counters(1, "reset_ctrl: counters after a reset at the read ready");
     mixed_llids(1);
     sources[1].refill = 1;
     wait_ns(1000.0);
@@ -1834,6 +1935,7 @@ module ufr_tb;
     logic [31:0] octets_low;
     logic [31:0] octets_high;
     logic [1:0]  response;
+    logic [1:0]  read_response;
     realtime     released;
     longint      sum_frames;
     longint      sum_octets;
@@ -1909,6 +2011,18 @@ module ufr_tb;
       if (response !== 2'b10) model.error($sformatf("registers: strobe %b answered %b", 4'(strobe), response));
     end
     reg_expect(REG_DEFAULT_QUEUE, 32'h0, "registers: DEFAULT_QUEUE after partial strobes");
+
+    // Present a write and a read of one register in the same cycle
+    // The write is served first, so the read, whose valid stays high meanwhile, returns the new value.
+    fork
+      axi_write(REG_DEFAULT_QUEUE, 32'h5C, 4'hF, response);
+      axi_read(REG_DEFAULT_QUEUE, value, read_response);
+    join
+    if (response !== 2'b00 || read_response !== 2'b00 || value !== 32'h5C) begin
+      model.error($sformatf("registers: write and read of DEFAULT_QUEUE together answered %b and %b %08h", response,
+                            read_response, value));
+    end
+    reg_write(REG_DEFAULT_QUEUE, 32'h0);
 
     // Access unmapped addresses
     unmapped = {12'h01C, 12'h038, 12'h03C, 12'h044, 12'h0FC, 12'h130, 12'h13C, 12'h2F0, 12'h2FC, 12'h300, 12'h7FC,
@@ -2745,7 +2859,7 @@ module ufr_tb;
     model = new(core_period);
     model.self_test();
     for (int port = 0; port < PORTS; port++) sources[port] = new(port);
-    limit = (test_name == "counters") ? 700000.0 : (test_name == "mix") ? 60000.0 : 30000.0;
+    limit = (test_name == "counters") ? 700000.0 : (test_name == "mix" || test_name == "errors") ? 60000.0 : 30000.0;
     if (test_name == "overflow") begin
       lane_half[0] = 0.5;
       lane_half[1] = 0.5;
