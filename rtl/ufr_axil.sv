@@ -86,6 +86,8 @@ module ufr_axil (
   // so that a late completion of an access begun before the reset is never
   // taken for the answer to a new one.
   state_e      state_q;
+  logic        write_handshake;
+  logic        read_handshake;
   logic        write_ready_q;
   logic        read_ready_q;
   logic        bvalid_q;
@@ -94,6 +96,10 @@ module ufr_axil (
   logic [1:0]  rresp_q;
   logic [31:0] rdata_q;
   logic        host_req_q;
+
+  // The readies are up only in the accept states, so these are the handshakes
+  assign write_handshake = s_axil_awvalid_i & s_axil_wvalid_i;
+  assign read_handshake  = s_axil_arvalid_i;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
@@ -125,11 +131,15 @@ module ufr_axil (
           end
         end
 
+        // A transfer takes place only where the valids are still high with
+        // the readies: a master in reset lowers them, and nothing is done.
         // A core reset can begin while a ready is up, so it is checked again
-        // at the handshake
+        // at the handshake.
         StateWriteAccept: begin
           write_ready_q <= 1'b0;
-          if (s_axil_wstrb_i != 4'hF || !core_rst_ni) begin
+          if (!write_handshake) begin
+            state_q <= StateIdle;
+          end else if (s_axil_wstrb_i != 4'hF || !core_rst_ni) begin
             bvalid_q <= 1'b1;
             bresp_q  <= RespSlverr;
             state_q  <= StateWriteResponse;
@@ -141,7 +151,9 @@ module ufr_axil (
 
         StateReadAccept: begin
           read_ready_q <= 1'b0;
-          if (!core_rst_ni) begin
+          if (!read_handshake) begin
+            state_q <= StateIdle;
+          end else if (!core_rst_ni) begin
             rvalid_q <= 1'b1;
             rresp_q  <= RespSlverr;
             rdata_q  <= '0;
@@ -184,13 +196,13 @@ module ufr_axil (
     end
   end
 
-  // Capture the request
+  // Capture the request at its handshake
   always_ff @(posedge clk_i) begin
-    if (state_q == StateWriteAccept) begin
+    if (state_q == StateWriteAccept && write_handshake) begin
       host_write_o <= 1'b1;
       host_addr_o  <= s_axil_awaddr_i;
       host_wdata_o <= s_axil_wdata_i;
-    end else if (state_q == StateReadAccept) begin
+    end else if (state_q == StateReadAccept && read_handshake) begin
       host_write_o <= 1'b0;
       host_addr_o  <= s_axil_araddr_i;
     end

@@ -244,13 +244,16 @@ module ufr_drain (
     end
   end
 
-  // Free the frame's words with the read of its last word
+  // Free each word as its read is issued: the read takes the word at this
+  // edge, before the buffer manager can see the release and write there
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
       release_ptr_q <= '0;
     end else begin
       for (int port = 0; port < 8; port++) begin
-        if (last_read & cur_hot_q[port]) begin
+        if (start & sel_hot_q[port]) begin
+          release_ptr_q[port] <= sel_release + 9'd1;
+        end else if (next_read & cur_hot_q[port]) begin
           release_ptr_q[port] <= cur_ptr_q + 9'd1;
         end
       end
