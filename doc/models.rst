@@ -46,8 +46,9 @@ pipeline does.
        or rolls back and counts
    * - Queue and drain
      - Descriptor queue, one frame being read, release pointer. The drain
-       reads one word per cycle when the bank is not claimed and frees the
-       frame's words when it issues the read of its last word
+       starts a frame with the read of its first word, reads one word per
+       cycle when the bank is not claimed, and frees each word as it issues
+       the read
 
 A message that a stage does not expect in its state is an error (a data word
 or terminate with no frame open in the buffer manager, a start while a frame
@@ -87,23 +88,26 @@ Checks
 - Ownership. Every written word lies between the release pointer and the
   write pointer, words before the committed tail belong to committed frames,
   words after it to the frame being received, and no word is written that the
-  drain has not freed.
+  drain has not freed. While a frame is read, the release pointer is at the
+  drain's next word, so the drain holds none of the words it has read.
 - Data. A committed frame holds exactly its own words in order, its
   descriptor covers exactly those words, and the drain reads each word of the
   frame that wrote it.
-- Order. Frames are resolved and descriptors leave in arrival order, and each
-  descriptor starts at the release pointer.
+- Order. Frames are resolved and descriptors leave in arrival order, and at
+  its start read each descriptor starts at the release pointer.
 - Good frames. A committed frame has no cause, a frame with a cause is
   counted exactly once, and a frame without a cause is never dropped.
 - Deadlock. Once blocks stop (the model enters a quiet mode with a lane
   reset and a drain that is always ready), the port must empty within 12
   cycles, and no state may stutter.
 
-Nine covers confirm that the collisions are reached, among them a terminate
-dropped for a full queue in S4 while the next frame's start is in S3, a
-rollback found in S3 while later words of the same frame and the start that
-cuts it are behind it, a cut frame rolled back in S4 while the new frame
-writes in S3, and the drain waiting for a bank write.
+Twelve covers confirm that the collisions are reached, among them a
+terminate dropped for a full queue in S4 while the next frame's start is in
+S3, a rollback found in S3 while later words of the same frame and the start
+that cuts it are behind it, a cut frame rolled back in S4 while the new frame
+writes in S3, the drain waiting for a bank write at a start read and inside a
+frame, a newer frame writing a word that the frame being read has already
+freed, and a full bank found on a word that was freed in the cycle before.
 
 Left out
 ~~~~~~~~
@@ -117,6 +121,11 @@ two cycles. Every data block writes a word, where the aligner writes one word pe
 two data blocks, so the model allows more collisions than the block has. At
 most one of uncorrectable, burst end and disabled is set on a block, so the
 order of the block decoder's causes at one block is left to the testbench.
+The queue gives up a descriptor at its start read, where the RTL pops it one
+cycle later, and the drain may start a frame in the cycle after the last read
+of the one before, where the RTL waits for that frame's first beat to leave
+S9. The block can therefore find a queue full in a cycle where the model does
+not.
 
 Counter pipeline
 ----------------
@@ -220,14 +229,22 @@ leaves open or states loosely. The RTL must follow them.
    * - 5
      - A full queue is decided in S4 against the registered queue level, so
        a dequeue in the same cycle does not save the frame. A full bank is
-       decided in S3 against the registered release pointer.
+       decided in S3 from a registered full flag, which compares the write
+       pointer with the release pointer of the cycle before. A word freed by
+       a read can be written two cycles later at the earliest, and the flag
+       can report full for a word freed in the cycle before, but never the
+       reverse.
    * - 6
      - An abort or rollback that reaches the buffer manager while the
        discard bit is set is not counted, including the cut of a discarded
        frame.
    * - 7
-     - The drain frees a frame's words in the cycle it issues the read of the
-       last word, never earlier.
+     - The drain frees each word in the cycle it issues the read of that
+       word, the start read of a frame included, and never earlier. The
+       release pointer of the port advances by one with every read of the
+       port. At a start read it equals the descriptor's start address, and
+       the drain advances it from its own value rather than from the
+       descriptor.
    * - 8
      - A waiting counter access goes ahead of a new frame's S6 in the same
        cycle, and the frame waits. With the drain first instead, a port that
@@ -249,8 +266,8 @@ leaves open or states loosely. The RTL must follow them.
 Results
 -------
 
-Both models pass. The run times were measured on this machine with four
-threads while other jobs were running, so they vary by about a factor of two.
+Both models pass. The run times are of two runs of ``make model`` on this
+machine with four threads, and they vary with its load.
 
 .. list-table::
    :header-rows: 1
@@ -261,13 +278,13 @@ threads while other jobs were running, so they vary by about a factor of two.
      - Rules fired
      - Run time
    * - Frame protocol
-     - 159,306
-     - 11,182,206
-     - 71 to 156 s
+     - 183,300
+     - 12,007,134
+     - 49 to 51 s
    * - Counter pipeline
      - 235,190
      - 650,047
-     - 10 to 19 s
+     - 6 to 7 s
 
 Every planted fault is caught. Each one is a way the RTL could go wrong, and
 each becomes a testbench case. Port ``p`` is any enabled and aligned port,
@@ -302,11 +319,13 @@ and back to back means blocks of that port with no idle cycle between them.
        waiting on ``p`` and ``pb_ready_i`` low, send frames A and B back to
        back and raise ``pb_ready_i`` 5 cycles after A's terminate is popped.
        Expect ``DROP_QUEUE_FULL`` 1 for A and B delivered.
-   * - Frame 4: words freed when the descriptor leaves the queue
-     - Drain reads a free word
+   * - Frame 4: word freed while its read waits for a bank write
+     - Drain has freed a word that it has not read (a two-word frame whose
+       second read waits for the next frame's first word)
      - With ``pb_ready_i`` low, fill the bank of port ``p`` to less than one
-       frame from full, then raise ``pb_ready_i`` while the next frames
-       arrive back to back. Check every octet of every frame.
+       frame from full, then raise ``pb_ready_i`` while the next frames of
+       ``p`` arrive back to back, so that the drain's reads wait for the
+       buffer manager's writes. Check every octet of every frame.
    * - Frame 5: count while the discard bit is set
      - Frame counted twice (an overlong frame cut by the next start)
      - On port ``p``, a frame longer than ``MAX_LENGTH`` with no terminate,
@@ -317,6 +336,13 @@ and back to back means blocks of that port with no idle cycle between them.
        back)
      - Two good 64-octet frames back to back on port ``p``, the second start
        right after the first terminate. Both are delivered intact.
+   * - Frame 7: words freed only with the last read of a frame
+     - Drain holds a word it has read (a two-word frame after its first
+       read)
+     - With ``MAX_LENGTH`` 4095 and ``pb_ready_i`` high, send eight
+       frames of 4,095 octets on ``p`` at its full rate, two idle blocks
+       between them. Expect all eight delivered and ``DROP_BANK_FULL`` 0
+       (bench run ``errors``).
    * - Counter 1: request taken on both core cycles
      - One request acted on twice
      - Read-and-clears of one entry whose AXI4-Lite request reaches the core

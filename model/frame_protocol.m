@@ -8,7 +8,7 @@ const
   FRAMES: 8;
   SETTLE_LIMIT: 12;
 
-  -- Zero is the design. A value from 1 to 6 puts in one known fault, so that
+  -- Zero is the design. A value from 1 to 7 puts in one known fault, so that
   -- the checks can be seen to fail.
   FAULT: 0;
 
@@ -86,6 +86,10 @@ var
   buf_start: Pointer;
   write_pointer: Pointer;
   tail: Pointer;
+
+  -- The full flag is registered, so S3 compares the write pointer with the
+  -- release pointer of the cycle before.
+  full_release: Pointer;
   s3: Action;
 
   -- descriptor queue
@@ -256,10 +260,21 @@ begin
   undefine counted[alive];
 end;
 
+function bank_claimed(): boolean;
+begin
+  return s2.kind = Word | s2.kind = Term & s2.write;
+end;
+
 function drain_ready(): boolean;
 begin
-  return !drain_busy & queue_count > 0 |
-         drain_busy & !(s2.kind = Word | s2.kind = Term & s2.write);
+  return (drain_busy | queue_count > 0) & (FAULT = 4 | !bank_claimed());
+end;
+
+-- Free the oldest held word
+procedure release_word();
+begin
+  undefine bank[address(release_pointer)];
+  release_pointer := advance(release_pointer, 1);
 end;
 
 function idle_port(): boolean;
@@ -314,9 +329,11 @@ var
   total: 0..MAX_WORDS + 2;
   length: 0..2 * BANK_WORDS - 1;
   head: Descriptor;
+  release_before: Pointer;
 begin
   undefine old_frame;
-  claim := s2.kind = Word | s2.kind = Term & s2.write;
+  release_before := release_pointer;
+  claim := bank_claimed();
   queue_full := queue_count = QUEUE_ENTRIES;
   queue_before := queue_count;
   set_discard := false;
@@ -427,7 +444,7 @@ begin
   case Word:
     assert buf_open "word with no frame open in the buffer manager";
     assert buf_frame = s2.frame "word of another frame";
-    if !buf_discard & distance(release_pointer, write_view) = BANK_WORDS then
+    if !buf_discard & distance(full_release, write_view) = BANK_WORDS then
       report(s2.frame);
       set_discard := true;
       new_s3.kind := Rollback;
@@ -452,7 +469,7 @@ begin
       end;
       new_s3.kind := Close;
       new_s3.frame := s2.frame;
-    elsif s2.write & distance(release_pointer, write_view) = BANK_WORDS then
+    elsif s2.write & distance(full_release, write_view) = BANK_WORDS then
       report(s2.frame);
       new_s3.kind := Rollback;
       new_s3.frame := s2.frame;
@@ -688,42 +705,45 @@ begin
     end;
   end;
 
-  -- Drain: take a descriptor, read its words, free them
-  if !drain_busy then
-    if drain_go & queue_before > 0 then
-      head := queue[0];
-      for i := 0 to QUEUE_ENTRIES - 1 do
-        if i + 1 < queue_count then
-          queue[i] := queue[i + 1];
-        end;
-      end;
-      undefine queue[queue_count - 1];
-      queue_count := queue_count - 1;
-      for older := 0 to FRAMES - 1 do
-        if older < head.frame then
-          assert phase[older] != Queued "descriptor leaves ahead of an older one";
-        end;
-      end;
-      assert head.start = address(release_pointer) "descriptor does not start at the release pointer";
-      phase[head.frame] := Draining;
-      drain_busy := true;
-      drain_desc := head;
-      drain_next := 0;
-      if FAULT = 4 then
-        free_frame_words(head.frame);
-        release_pointer := advance(release_pointer, head.words);
+  -- Drain: start a frame with the read of its first word
+  if drain_go & !claim & !drain_busy & queue_before > 0 then
+    head := queue[0];
+    for i := 0 to QUEUE_ENTRIES - 1 do
+      if i + 1 < queue_count then
+        queue[i] := queue[i + 1];
       end;
     end;
-  elsif drain_go & !claim then
+    undefine queue[queue_count - 1];
+    queue_count := queue_count - 1;
+    for older := 0 to FRAMES - 1 do
+      if older < head.frame then
+        assert phase[older] != Queued "descriptor leaves ahead of an older one";
+      end;
+    end;
+    assert head.start = address(release_pointer) "descriptor does not start at the release pointer";
+    phase[head.frame] := Draining;
+    drain_busy := true;
+    drain_desc := head;
+    drain_next := 0;
+  end;
+
+  -- Drain: read one word and free it
+  if drain_go & claim & drain_busy & FAULT = 4 then
+    release_word();
+  end;
+  if drain_go & !claim & drain_busy then
     alias word: bank[(drain_desc.start + drain_next) % BANK_WORDS] do
       assert !isundefined(word.frame) "drain reads a free word";
       assert word.frame = drain_desc.frame & word.index = drain_next "drain reads a word of another frame";
     end;
+    if FAULT != 7 then
+      release_word();
+    end;
     drain_next := drain_next + 1;
     if drain_next = drain_desc.words then
       assert !faulted[drain_desc.frame] & !counted[drain_desc.frame] "delivered frame was dropped";
-      free_frame_words(drain_desc.frame);
-      if FAULT != 4 then
+      if FAULT = 7 then
+        free_frame_words(drain_desc.frame);
         release_pointer := advance(release_pointer, drain_desc.words);
       end;
       phase[drain_desc.frame] := Unused;
@@ -741,6 +761,7 @@ begin
   end;
   write_pointer := next_write;
   tail := next_tail;
+  full_release := release_before;
   s1 := new_s1;
   s2 := new_s2;
   s3 := new_s3;
@@ -784,6 +805,7 @@ begin
   undefine buf_start;
   write_pointer := 0;
   tail := 0;
+  full_release := 0;
   clear_action(s3);
   undefine queue;
   queue_count := 0;
@@ -811,6 +833,11 @@ invariant "words held exactly between the pointers"
   forall a: Address do
     isundefined(bank[a].frame) = !covers(release_pointer, write_pointer, a)
   end;
+
+invariant "drain holds only the words it has not read"
+  drain_busy ->
+    address(release_pointer) = (drain_desc.start + drain_next) % BANK_WORDS &
+    drain_next >= 1 & drain_next < drain_desc.words;
 
 invariant "committed words belong to committed frames"
   forall a: Address do
@@ -861,4 +888,14 @@ cover "repeated length abort while discarding"
   buf_discard & s2.kind = Abort & !s2.close;
 
 cover "drain waits for a bank write"
-  drain_busy & (s2.kind = Word | s2.kind = Term & s2.write);
+  drain_busy & bank_claimed();
+
+cover "start read waits for a bank write"
+  !drain_busy & queue_count > 0 & bank_claimed();
+
+cover "bank word written again while its frame is read"
+  drain_busy & !isundefined(bank[drain_desc.start].frame);
+
+cover "bank full found on a word freed in the cycle before"
+  bank_claimed() & !buf_discard & s3.kind != Rollback &
+  full_release != release_pointer & distance(full_release, write_pointer) = BANK_WORDS;
