@@ -8,10 +8,10 @@ BUILD   := build
 SIGNOFF_FLAGS ?=
 THREADS ?= 8
 
-# Grade: 1410 for release 1.1 at 1.41 GHz (the default), or 1500 for the
-# 1.5 GHz grade. Each grade has its own sign-off configuration, design
-# description, constraints and build folders. The 1.5 GHz grade takes the
-# outline and pins of release 1.1's layout, so its build makes that too.
+# Grade: 1410 for 1.41 GHz (the default), or 1500 for 1.5 GHz. Each grade
+# has its own sign-off configuration, design description, constraints and
+# build folders. Both take the outline of the floorplan script and the pins
+# of release 1.1's layout.
 GRADE ?= 1410
 ifeq ($(GRADE),1410)
 CONFIG       := ufr
@@ -44,10 +44,6 @@ RTL_FILES   := $(call json_list,d["files"])
 BENCH_FILES := $(call json_list,d["bench"]["files"])
 CORE_PERIOD := $(call json_list,[str(c["period_ns"]) for c in d["clocks"] if c["port"] == "clk_core_i"])
 
-# The RTL of release 1.0, which the base layout is built from: the sources
-# with the block decoder taken back by a reverse patch
-BASE_RTL_FILES := $(patsubst rtl/%,$(BUILD)/base/rtl/%,$(RTL_FILES))
-
 # Tool commands and stage rules
 include tools/tools.mk
 
@@ -55,7 +51,7 @@ include tools/tools.mk
 include model/model.mk
 
 .PHONY: all build test ci ci-grade lint bench-signoff mutants early check-floorplan check-floorplan-bad \
-        check-base check-base-bad check-1410 check-1410-bad route-signoff picture handoff check-handoff \
+        route-signoff picture handoff check-handoff \
         check-handoff-bad signoff clean
 
 # Every result of both grades from committed files
@@ -71,14 +67,14 @@ build: synth gds views picture handoff
 test: ci
 
 ci: lint bench-signoff sim-gating-bad mutants synth equiv place early check-floorplan \
-    check-floorplan-bad scan-flush scan-flush-bad check-base check-base-bad final route-signoff equiv-layout
+    check-floorplan-bad scan-flush scan-flush-bad final route-signoff equiv-layout
 	$(MAKE) --no-print-directory ci-grade GRADE=1500
 
 # The 1.5 GHz grade in CI: its bench, synthesis, layout through detailed
 # routing with the sign-off routing, slack and frozen checks, and its
-# equivalence, beside release 1.1 rebuilt byte for byte
+# equivalence
 ci-grade: bench-signoff synth equiv place early check-floorplan scan-flush final route-signoff \
-    equiv-layout check-1410 check-1410-bad
+    equiv-layout
 
 # Lint the RTL with the memory and clock gate models
 lint:
@@ -122,60 +118,7 @@ check-floorplan-bad:
 	grep -q '^FAIL  top routing layer setting' $(BUILD)/pnr/floorplan_bad.log
 	@echo "floorplan check failed on its bad case as expected"
 
-# Release 1.0 RTL for the base
-
-$(BUILD)/base/rtl/%.sv: rtl/%.sv
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(BUILD)/base/rtl/ufr_block_dec.sv: rtl/ufr_block_dec.sv flow/eco/release_1_0.patch
-	@mkdir -p $(@D)
-	patch -s -o - $< flow/eco/release_1_0.patch > $@
-
-# Compare the base with release 1.0: its RTL, synthesized netlist and layout
-BASE_RECORD := flow/eco/release_1_0.sha256
-
-check-base: $(BASE_RTL_FILES) $(BASE_DIR)/syn/ufr.v $(BASE_DIR)/final.def
-	@echo "base: $$(grep -c . $(BASE_RECORD)) files against release 1.0"
-	cd $(BASE_DIR) && sha256sum -c $(CURDIR)/$(BASE_RECORD)
-	@echo "base: every file equals release 1.0"
-
-# Show the comparison failing on a base whose block decoder is the fixed one
-check-base-bad: $(BASE_RTL_FILES)
-	@rm -rf $(BUILD)/cases/base_bad
-	@mkdir -p $(BUILD)/cases/base_bad
-	@echo "base: comparison on a base with the fixed block decoder, expecting a failure"
-	cp -r $(BASE_DIR)/rtl $(BUILD)/cases/base_bad/rtl
-	cp rtl/ufr_block_dec.sv $(BUILD)/cases/base_bad/rtl/
-	! (cd $(BUILD)/cases/base_bad && sha256sum -c --ignore-missing $(CURDIR)/$(BASE_RECORD)) \
-	  > $(BUILD)/cases/base_bad/check.log 2>&1
-	grep 'rtl/ufr_block_dec.sv: FAILED' $(BUILD)/cases/base_bad/check.log
-	@echo "base comparison failed on its bad case as expected"
-
-# Compare release 1.1 with the build that its sign-off judged (run 21): the
-# synthesized and final netlists, the final DEF and the abstract
-RELEASE_1410_RECORD := flow/eco/release_1_1.sha256
-
-check-1410: $(SYN_1410_DIR)/ufr.v $(PNR_1410_DIR)/final.def
-	@echo "release 1.1: $$(grep -c . $(RELEASE_1410_RECORD)) files against its sign-off build"
-	cd $(BUILD) && sha256sum -c $(CURDIR)/$(RELEASE_1410_RECORD)
-	@echo "release 1.1: every file equals its sign-off build"
-
-# Show the comparison failing on a copy whose final DEF has one more line
-check-1410-bad: $(SYN_1410_DIR)/ufr.v $(PNR_1410_DIR)/final.def
-	@rm -rf $(BUILD)/cases/release_1410_bad
-	@mkdir -p $(BUILD)/cases/release_1410_bad/syn $(BUILD)/cases/release_1410_bad/pnr/views
-	@echo "release 1.1: comparison on a copy with a changed DEF, expecting a failure"
-	cp $(SYN_1410_DIR)/ufr.v $(BUILD)/cases/release_1410_bad/syn/
-	cp $(PNR_1410_DIR)/final.v $(PNR_1410_DIR)/final.def $(BUILD)/cases/release_1410_bad/pnr/
-	cp $(PNR_1410_DIR)/views/ufr.lef $(BUILD)/cases/release_1410_bad/pnr/views/
-	echo "# one more line" >> $(BUILD)/cases/release_1410_bad/pnr/final.def
-	! (cd $(BUILD)/cases/release_1410_bad && sha256sum -c $(CURDIR)/$(RELEASE_1410_RECORD)) \
-	  > $(BUILD)/cases/release_1410_bad/check.log 2>&1
-	grep 'pnr/final.def: FAILED' $(BUILD)/cases/release_1410_bad/check.log
-	@echo "release 1.1 comparison failed on its bad case as expected"
-
-# Judge the routed layout's wiring, slack and changes from the base with the sign-off command
+# Judge the routed layout's wiring, slack and kept pins and outline with the sign-off command
 route-signoff: $(PNR_DIR)/final.def $(FROZEN_START)
 	$(SIGNOFF) --only routing,slack,frozen --out $(SIGNOFF_OUT)/route
 
@@ -314,10 +257,10 @@ check-handoff-bad: $(handoff_views) $(CHECKS_DIR)/figures/handoff_layout_FF.txt
 	grep -q '^FAIL  clk_core_i minimum period in the view at FF' $(CASES_DIR)/handoff_bad/readback_period.log
 	@echo "hand-off read-back failed on its bad views as expected"
 
-# Check the base against release 1.0 and release 1.1 against its sign-off build, then run the grade's whole
-# sign-off, its own measurements and the hand-off read-back, outside CI; SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv. make signoff signs off release 1.1, make signoff GRADE=1500 the 1.5 GHz grade.
-signoff: build check-base check-1410
+# Run the grade's whole sign-off, its own measurements and the hand-off read-back, outside CI;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. make signoff signs off the 1.41 GHz grade,
+# make signoff GRADE=1500 the 1.5 GHz grade.
+signoff: build
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -9,12 +9,12 @@ if {[info exists ::env(FP_SETTINGS)]} {
 if {[info exists ::env(FP_FLOORPLAN_DEF)]} {
   set floorplan_def $::env(FP_FLOORPLAN_DEF)
 } else {
-  set floorplan_def $repo_dir/build/base/3_scan.def
+  set floorplan_def $repo_dir/build/pnr/3_scan.def
 }
 if {[info exists ::env(FP_PLACED_DEF)]} {
   set placed_def $::env(FP_PLACED_DEF)
 } else {
-  set placed_def $repo_dir/build/base/4_place.def
+  set placed_def $repo_dir/build/pnr/4_place.def
 }
 
 # Targets from the requirements and the plan

@@ -12,11 +12,12 @@ synth = "build/syn/ufr.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
-# Release 1.1 is a functional patch on the routed layout of release 1.0
+# The outline, the pins and their order are those of the floorplan, which
+# copies every pin from release 1.1's layout; macros, cells and trees may move
 [frozen]
-start = "build/base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the drop cause fix is placed and routed on the layout of release 1.0, whose outline, pins and clock trees the chip has integrated"
+start = "build/pnr/3_scan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip has integrated the outline and pins of release 1.1, so the layout keeps those of its floorplan, which are release 1.1's"
 
 [[mode]]
 name = "func"

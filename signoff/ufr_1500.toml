@@ -7,18 +7,18 @@ patience = 3
 # The control clock is the core clock divided by two at chip level, edge-aligned
 related_clocks = [["clk_core", "clk_ctrl"]]
 
-# The grade's own synthesis and layout, from the RTL of release 1.1
+# The grade's own synthesis and layout
 [files]
 synth = "build/g1500/syn/ufr.v"
 def = "build/g1500/pnr/final.def"
 gds = "build/g1500/pnr/final.gds"
 
-# A drop-in for the chip's floorplan: the outline, the pins and their order
-# are release 1.1's; macros, cells and clock trees may move
+# The outline, the pins and their order are those of the floorplan, which
+# copies every pin from release 1.1's layout; macros, cells and trees may move
 [frozen]
-start = "build/pnr/final.def"
+start = "build/g1500/pnr/3_scan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip's floorplan takes either grade in the same slot, so the 1.5 GHz grade keeps the outline and pins of release 1.1's layout"
+reason = "the chip's floorplan takes either grade in the same slot, so the layout keeps the outline and pins of its floorplan, which are those of release 1.1's layout"
 
 [[mode]]
 name = "func"
