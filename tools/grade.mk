@@ -7,7 +7,7 @@
 GRADE_NETLIST  := $(SYN_1500_DIR)/ufr.v
 GRADE_FLOW_SDC := constraints/ufr_1500_flow.sdc
 GRADE_COMMON   := flow/common.tcl $(GRADE_FLOW_SDC) constraints/ufr_1500_func.sdc
-GRADE_PIN_DEF  := $(PNR_1410_DIR)/final.def
+GRADE_PIN_DEF  := $(PIN_DEF)
 
 # Files that a grade stage sources beside its own script
 GRADE_EXTRA_place  := flow/scan_stitch.tcl

@@ -12,7 +12,7 @@ SCAN_BAD     := tests/cases/scan_flush_bad/swap_si.py
 
 # The placement stage stitches the chains and writes their description
 # and its netlist beside its database
-$(BASE_DIR)/4_place.v $(BASE_DIR)/scan_chains.txt: $(BASE_DIR)/4_place.odb ;
+$(PNR_1410_DIR)/4_place.v $(PNR_1410_DIR)/scan_chains.txt: $(PNR_1410_DIR)/4_place.odb ;
 
 # Cell models
 

@@ -5,30 +5,27 @@ ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 DESC_ENTRIES  ?= 24
 SEED          ?= 1
 
-# Release 1.1: its base (the layout of release 1.0) and the patch on it
+# The 1.41 GHz grade
 SYN_1410_DIR := $(BUILD)/syn
-BASE_DIR     := $(BUILD)/base
 PNR_1410_DIR := $(BUILD)/pnr
-ECO_DIR      := $(BUILD)/eco
 
 # The 1.5 GHz grade
 SYN_1500_DIR := $(BUILD)/g1500/syn
 PNR_1500_DIR := $(BUILD)/g1500/pnr
 
-# The grade that GRADE selects: its synthesis, its last layout stages, the
-# folder where its layout runs from the floorplan, and the layout that the
-# sign-off's frozen check compares it with
+# The grade that GRADE selects: its synthesis and its layout folder. The
+# sign-off's frozen check compares the final layout with its own floorplan,
+# whose pins are copied from release 1.1's layout (PIN_DEF).
 ifeq ($(GRADE),1500)
 SYN_DIR      := $(SYN_1500_DIR)
 PNR_DIR      := $(PNR_1500_DIR)
-STAGE_DIR    := $(PNR_1500_DIR)
-FROZEN_START := $(PNR_1410_DIR)/final.def
 else
 SYN_DIR      := $(SYN_1410_DIR)
 PNR_DIR      := $(PNR_1410_DIR)
-STAGE_DIR    := $(BASE_DIR)
-FROZEN_START := $(BASE_DIR)/final.def
 endif
+STAGE_DIR    := $(PNR_DIR)
+FROZEN_START := $(PNR_DIR)/3_scan.def
+PIN_DEF      := flow/pins_release_1_1.def
 SIM_DIR := $(BUILD)/sim
 
 .PHONY: synth synth-small equiv equiv-layout FORCE
@@ -93,34 +90,6 @@ $(SYN_1500_DIR)/run/ufr.v: $(SYN_1500_DIR)/inputs.sha256
 	SYN_SDC=$(SYN_1500_SDC) ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(SYN_1500_DIR)/run.json \
 	  $(SYN_SCRIPT) $(SYN_1500_DIR)/run $(DESC_ENTRIES) $(THREADS) $(RTL_FILES) \
 	  2>&1 | tee $(SYN_1500_DIR)/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
-
-# Synthesize the RTL of release 1.0, which the base layout is built from
-BASE_SYN_DIR := $(BASE_DIR)/syn
-
-$(BASE_SYN_DIR)/ufr.v: $(BASE_SYN_DIR)/run/ufr.v
-	cp -p $< $@
-
-$(BASE_SYN_DIR)/inputs.sha256: FORCE $(BASE_RTL_FILES)
-	$(call content_stamp,$(BASE_RTL_FILES) $(SYN_SCRIPT) constraints/ufr_func.sdc /opt/signoff/sdc.tcl,DESC_ENTRIES=$(DESC_ENTRIES))
-
-$(BASE_SYN_DIR)/run/ufr.v: $(BASE_SYN_DIR)/inputs.sha256
-	@echo "synth: release 1.0 RTL, DESC_ENTRIES=$(DESC_ENTRIES), $(THREADS) threads"
-	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn --run-record $(BASE_SYN_DIR)/run.json \
-	  $(SYN_SCRIPT) $(BASE_SYN_DIR)/run $(DESC_ENTRIES) $(THREADS) $(BASE_RTL_FILES) \
-	  2>&1 | tee $(BASE_SYN_DIR)/synth.log | grep -E '^synth:|FLOW-04[0-2]|ERROR'
-
-# Synthesize the functional patch that the layout's patch stage places
-PATCH_TOP     := ufr_cause_patch
-PATCH_SOURCES := flow/eco/$(PATCH_TOP).sv
-PATCH_NETLIST := $(ECO_DIR)/$(PATCH_TOP).v
-
-$(ECO_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(PATCH_SOURCES) tools/synth_patch.tcl,PATCH_TOP=$(PATCH_TOP))
-
-$(PATCH_NETLIST): $(ECO_DIR)/inputs.sha256
-	@echo "synth: patch $(PATCH_TOP)"
-	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn tools/synth_patch.tcl $(ECO_DIR) $(PATCH_TOP) $(PATCH_SOURCES) \
-	  2>&1 | tee $(ECO_DIR)/synth.log | grep -E '^synth:|^cells|ERROR'
 
 # Equivalence
 
@@ -198,7 +167,7 @@ LAYOUT_COMMON := flow/common.tcl constraints/ufr_flow.sdc constraints/ufr_func.s
 LAYOUT_EXTRA_place  := flow/scan_stitch.tcl
 LAYOUT_EXTRA_cts    := flow/corners.tcl flow/vt_swap.tcl
 LAYOUT_EXTRA_route  := flow/corners.tcl flow/vt_swap.tcl
-LAYOUT_EXTRA_patch  := flow/corners.tcl flow/vt_swap.tcl flow/changes.tcl
+LAYOUT_EXTRA_clock_pad := flow/corners.tcl flow/changes.tcl flow/vt_swap.tcl
 LAYOUT_EXTRA_eco    := flow/corners.tcl flow/vt_swap.tcl flow/changes.tcl
 LAYOUT_EXTRA_finish := flow/corners.tcl flow/vt_swap.tcl
 
@@ -212,23 +181,27 @@ $(4)/$(2).odb: $(4)/$(2).sha256
 	RESULTS_DIR=$(4) NETLIST=$(5) SDC_FILE=constraints/ufr_flow.sdc \
 	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(6) \
 	  laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl \
-	  2>&1 | tee $(4)/$(2).log | grep -Ei '^(wrote|error|patch:|eco:|[a-z_]+: setup|router violations)'
+	  2>&1 | tee $(4)/$(2).log | grep -Ei '^(wrote|error|pins|eco:|pad:|[a-z_]+: setup|router violations)'
 endef
 
-# Base: the netlist of release 1.0 through every stage, as that release was laid out
-BASE_STAGES := floorplan:1_floorplan pdn:2_pdn scan_swap:3_scan place:4_place \
-  cts:5_cts route:6_route eco:6_eco finish:final
+# The 1.41 GHz grade: its netlist through every stage, in the outline of
+# the floorplan script and with the pins of release 1.1's layout
+LAYOUT_STAGES := pdn:2_pdn scan_swap:3_scan place:4_place cts:5_cts route:6_route
 
-layout_previous = $(BASE_DIR)/syn/ufr.v
-$(foreach stage,$(BASE_STAGES),\
-  $(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(layout_previous),$(BASE_DIR),$(BASE_DIR)/syn/ufr.v))\
-  $(eval layout_previous = $(BASE_DIR)/$(word 2,$(subst :, ,$(stage))).odb))
+$(eval $(call layout_stage,floorplan,1_floorplan,$(SYN_1410_DIR)/ufr.v $(PIN_DEF),$(PNR_1410_DIR),$(SYN_1410_DIR)/ufr.v,PIN_DEF=$(PIN_DEF)))
+layout_previous = $(PNR_1410_DIR)/1_floorplan.odb
+$(foreach stage,$(LAYOUT_STAGES),\
+  $(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(layout_previous),$(PNR_1410_DIR),$(SYN_1410_DIR)/ufr.v))\
+  $(eval layout_previous = $(PNR_1410_DIR)/$(word 2,$(subst :, ,$(stage))).odb))
 
-# Release: the functional patch on the routed base, the repair and the fill
-$(eval $(call layout_stage,patch,6_patch,$(BASE_DIR)/6_eco.odb $(PATCH_NETLIST),$(PNR_1410_DIR),$(BASE_DIR)/syn/ufr.v,\
-  BASE_DB=$(BASE_DIR)/6_eco.odb PATCH_NETLIST=$(PATCH_NETLIST)))
-$(eval $(call layout_stage,eco,6_eco,$(PNR_1410_DIR)/6_patch.odb,$(PNR_1410_DIR),$(BASE_DIR)/syn/ufr.v,ECO_INPUT=6_patch))
-$(eval $(call layout_stage,finish,final,$(PNR_1410_DIR)/6_eco.odb,$(PNR_1410_DIR),$(BASE_DIR)/syn/ufr.v))
+# The clock pads on the routed layout (flow/clock_pad.tcl): a buffer after
+# the driver of each core clock net whose registers are all clocked before
+# PAD_FLOOR ps and none after PAD_CEILING ps at the slow corner
+LAYOUT_PAD_SETTINGS := PAD_FLOOR=305 PAD_CEILING=335 PAD_CELL=BUFx4_ASAP7_75t_L
+
+$(eval $(call layout_stage,clock_pad,6_pad,$(PNR_1410_DIR)/6_route.odb,$(PNR_1410_DIR),$(SYN_1410_DIR)/ufr.v,$(LAYOUT_PAD_SETTINGS)))
+$(eval $(call layout_stage,eco,6_eco,$(PNR_1410_DIR)/6_pad.odb,$(PNR_1410_DIR),$(SYN_1410_DIR)/ufr.v,ECO_INPUT=6_pad))
+$(eval $(call layout_stage,finish,final,$(PNR_1410_DIR)/6_eco.odb,$(PNR_1410_DIR),$(SYN_1410_DIR)/ufr.v))
 
 # The 1.5 GHz grade: its netlist through every stage, in the outline of the
 # floorplan script and with the pins of release 1.1's layout
@@ -236,9 +209,8 @@ include tools/grade.mk
 
 # The scan, placement and final stages also write a DEF beside their
 # database, the final stage also the netlist and the abstract
-$(BASE_DIR)/3_scan.def: $(BASE_DIR)/3_scan.odb ;
-$(BASE_DIR)/4_place.def: $(BASE_DIR)/4_place.odb ;
-$(BASE_DIR)/final.def $(BASE_DIR)/final.v $(BASE_DIR)/views/ufr.lef: $(BASE_DIR)/final.odb ;
+$(PNR_1410_DIR)/3_scan.def: $(PNR_1410_DIR)/3_scan.odb ;
+$(PNR_1410_DIR)/4_place.def: $(PNR_1410_DIR)/4_place.odb ;
 $(PNR_1410_DIR)/final.def $(PNR_1410_DIR)/final.v $(PNR_1410_DIR)/views/ufr.lef: $(PNR_1410_DIR)/final.odb ;
 
 # GDS merge in KLayout, with the platform's layer map and the kit's cell layouts
@@ -274,12 +246,11 @@ $(PNR_DIR)/views/ufr_func.sdc: $(PNR_DIR)/views/ufr_slow.lib ;
 $(PNR_DIR)/views/ufr_shift.sdc: $(VIEW_INPUTS)
 	$(call view_session,slow,shift)
 
-.PHONY: floorplan place cts route patch final gds views
+.PHONY: floorplan place cts route final gds views
 floorplan: $(STAGE_DIR)/1_floorplan.odb
 place: $(STAGE_DIR)/4_place.def
 cts: $(STAGE_DIR)/5_cts.odb
 route: $(STAGE_DIR)/6_route.odb
-patch: $(PNR_1410_DIR)/6_patch.odb
 final: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
 views: $(VIEW_FILES)
