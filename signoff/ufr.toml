@@ -85,6 +85,18 @@ from = ["u_lane0_fifo.wr_gray_q", "u_lane0_fifo.rd_gray_q", "u_lane0_fifo.drop_g
         "u_lane1_fifo.wr_gray_q", "u_lane1_fifo.rd_gray_q", "u_lane1_fifo.drop_gray_q"]
 reason = "Gray-coded FIFO pointers and drop counts through two-flop synchronizers; one bit changes per step"
 
+# The last flop of each lane chain, a lane register, a FIFO word or the
+# lane's reset synchronizer as the stitching orders them, drives its scan
+# output, which functional mode times against the core clock with a budget
+# alone. This entry stands before the FIFO words' own, so that it takes
+# that path.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_*lane0*", "u_*lane1*"]
+to = ["scan_out_o"]
+reason = "scan outputs carry nothing in functional mode; in shift mode one scan clock drives every chain"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane0_fifo.g_entry[*].word_q", "u_lane1_fifo.g_entry[*].word_q"]
@@ -96,13 +108,3 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_ni", "rst_ctrl_ni", "rst_lane0_ni", "rst_lane1_ni"]
 reason = "asynchronous reset pins, asserted and released through two-flop synchronizers in each domain"
-
-# The last flop of each lane chain, a lane register or the lane's reset
-# synchronizer as the stitching orders them, drives its scan output, which
-# functional mode times against the core clock with a budget alone
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_*lane0*", "u_*lane1*"]
-to = ["scan_out_o"]
-reason = "scan outputs carry nothing in functional mode; in shift mode one scan clock drives every chain"
