@@ -680,6 +680,14 @@ rising edge of the scan clock at the registers, and strobes every output
 capture on the falling edge of the scan clock. In functional mode you tie
 ``scan_mode_i`` and ``scan_en_i`` to 0, and ``scan_out_o`` carries nothing.
 
+In capture, pulse the lane clocks and the core clock separately, or mask
+the flops that the lane FIFOs feed in the core domain: the read register of
+the FIFO words and the first stages of the synchronizers of the Gray
+pointers and drop counts. The shift constraints exempt the paths from the
+lane FIFOs into the core domain from hold, because nothing is captured in
+shift. A capture pulse on all four clock pins at once makes those paths
+race, and they are not timed for it.
+
 Read-back of the views
 ----------------------
 

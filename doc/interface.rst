@@ -175,7 +175,8 @@ is low is ignored, so the decoder can leave gaps between blocks.
      - Port within the lane. Lane 0 carries ports 0 to 3 and lane 1 ports 4 to 7
    * - 65:64
      - sync header
-     - ``01`` data block, ``10`` control block, ``00`` and ``11`` invalid
+     - A data block has bit 64 set and bit 65 clear, a control block has
+       bit 65 set and bit 64 clear, and the other two values are invalid
    * - 63:0
      - payload
      - Octet ``i`` of the block in bits ``8i+7:8i``. In a control block, octet 0 is the block type
@@ -206,7 +207,8 @@ IEEE Std 802.3 Clause 49, with the 10G-EPON preamble of Clause 76.
    * - Terminate
      - ``10``, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF
      - Closes a frame. Octets 1 to k hold the last k frame octets, k = 0 to 7
-       in the order of the types
+       in the order of the types. The control codes after the last frame
+       octet are not checked
    * - Idle
      - ``10``, 0x1E, all eight control codes 0x00
      - No frame octets
@@ -305,8 +307,8 @@ frame is counted once, whatever else goes wrong with it later.
    * - 6
      - 4
      - ``DROP_LENGTH``
-     - ``L`` is below 64, or ``L`` exceeds ``MAX_LENGTH`` (found as soon as the
-       running length does)
+     - ``L`` is below 64, or ``L`` exceeds ``MAX_LENGTH`` as it stands at
+       each block (found as soon as the running length does)
    * - 7
      - 5
      - ``DROP_BANK_FULL``
@@ -328,8 +330,10 @@ frame that becomes too long and also fails its FCS is counted as
 ``DROP_LENGTH``, and a frame whose data word finds the bank full is counted
 as ``DROP_BANK_FULL`` even if a later block is uncorrectable.
 
-A full bank or queue is judged against the state of the previous cycle, so
-a word or descriptor freed by the drain in the same cycle does not save the
+A full queue is judged against the state of the previous cycle, so a
+descriptor freed by the drain in the same cycle does not save the frame. A
+full bank is judged from a flag registered in the previous cycle, so a word
+that the drain reads in the same cycle or the cycle before does not save the
 frame. A start block that is rejected (port disabled, or uncorrectable, or
 with burst end, in this order) opens no frame and counts as a dropped frame
 of that cause. So a start block at a valid codeword index that arrives while
@@ -353,13 +357,16 @@ Frame buffer and descriptors
 
 Each port has a bank of 256 words of 16 octets. A frame starts on a word
 boundary and takes ``ceil(L / 16)`` words. Octets after the end of the frame
-in its last word are zero. The words of a frame are returned when the drain
-has read its last word, and ``FREE_WORDS`` shows the words that no frame holds.
-A frame being received holds the words it has written so far.
+in its last word are zero. A frame being received holds the words it has
+written so far. The drain returns each word of a frame to the bank as it
+reads the word, so a frame being sent holds only the words not yet read.
+A dropped frame's words are returned when its drop is found, and its later
+blocks write nothing. ``FREE_WORDS`` shows the words that no frame holds.
 
 Each port has a descriptor queue of ``DESC_ENTRIES`` entries, 24 in this
-build. A good frame takes one entry until the drain starts to send it, and
-``QUEUE_LEVEL`` shows the entries in use.
+build. A good frame takes one entry until the drain starts to read it from
+its bank, and ``QUEUE_LEVEL`` shows the entries in use. The drain holds at
+most five beats that the stream has not taken.
 
 Frame status
 ~~~~~~~~~~~~
@@ -456,7 +463,8 @@ is waiting (half a lane cycle to assemble the word, one to write it, one
 more before its pointer is published, two synchronizer flops and the output
 register). The port's later blocks then follow one lane cycle apart, too
 late to delay the drain, so the first beat is valid at most 20 cycles after
-that edge. After the first beat, the drain sends the rest of the frame at up
+that edge. A word of the other lane that is waiting can go first, and the
+bound is then 21 cycles. After the first beat, the drain sends the rest of the frame at up
 to one beat per cycle while ``pb_ready_i`` is high.
 
 Registers
@@ -573,7 +581,7 @@ reads one (or two, for two events).
 The counter entries hold 24 bits of frames and 40 bits of octets, and wrap.
 
 ``irq_o`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. Bits 0 and 1 are set by a dropped lane word, bit 2 by any
+``IRQ_ENABLE``, and follows a change of either within two control cycles. Bits 0 and 1 are set by a dropped lane word, bit 2 by any
 drop counted in causes 0 to 7, bit 3 by an LLID miss and bit 4 when the
 clear after a core reset ends.
 
@@ -584,6 +592,10 @@ Access rules
   when both ``s_axil_awvalid_i`` and ``s_axil_wvalid_i`` are high, raising
   both ready outputs for one cycle. If a read and a write are both waiting,
   the write is served first.
+- An access is performed only when its valid inputs are still high at the
+  end of the ready cycle. If they have fallen, as they do when the master
+  enters reset, nothing is transferred, no register changes and no counter
+  is cleared.
 - A write with any strobe low is not performed and is answered with SLVERR.
   An address that is not in the table is answered with SLVERR, with read data
   zero. A write to a read-only or read-clear register is ignored and
@@ -610,9 +622,10 @@ follows.
      - Outcome
    * - Words of both lanes waiting in the same core cycle
      - The core takes one word a cycle. The lane that did not have the
-       last turn goes first. A cycle in which neither lane has a word
-       (or a lane reset's aborts) is no turn and leaves this unchanged,
-       so after an idle spell the lane served last before it waits. Of
+       last turn goes first. A lane reset's aborts take turns of their
+       lane like words. A cycle in which neither lane has a word or an
+       abort is no turn and leaves this unchanged, so after an idle spell
+       the lane served last before it waits. Of
        two equally long frames whose words reach both lanes' pins on the
        same lane clock edges, the frame of the lane that goes first
        completes one cycle earlier and, with the stream idle, is sent
@@ -675,7 +688,9 @@ cycles after ``rst_core_ni`` falls.
    * - Control
      - Clears the AXI4-Lite engine alone. A response that was owed is not
        given. An access that the core had begun ends there, so a
-       read-and-clear still clears. After release the ready outputs stay low
+       read-and-clear still clears. ``irq_o`` is low while the reset acts
+       and follows the interrupt bits again one control cycle after it
+       ends. After release the ready outputs stay low
        until the core has ended that access. Frame traffic goes on.
    * - Lane 0 or 1
      - Holds the lane's FIFO empty, so words on the lane are dropped without

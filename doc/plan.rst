@@ -149,8 +149,20 @@ least every second core cycle (1.418 ns), faster than it can deliver. The
 sustained testbench run measures this load and must reach 88.0%.
 
 The stream carries 16 octets per core cycle, 22.6 GB/s, against at most
-10 GB/s of frame data from the two lanes, so the drain empties the banks
-faster than they fill whenever ``pb_ready_i`` is high.
+10 GB/s of frame data from the two lanes, so the drain has the bandwidth to
+empty the banks faster than they fill whenever ``pb_ready_i`` is high. The
+drain frees each bank word as it reads it, so one port at its full rate
+loses no frame of any accepted length.
+
+Bandwidth is not enough when many ports end long frames together. A bank
+holds one 4,095-octet frame, and the drain sends whole frames in turn, so
+a frame that ends while the drain serves the other ports must wait in its
+bank while the port's next frame arrives. With all eight ports at their
+full rate, frames of one length back to back and ``pb_ready_i`` high, the
+largest length at which no frame is dropped for a full bank is 2,928
+octets at 0.709 ns (run 32). Frames of 2,000 octets lose none, and frames
+of 4,095 octets lose 28 of 64. Such drops are counted in
+``DROP_BANK_FULL``.
 
 Memories
 --------
@@ -217,7 +229,7 @@ the one being read.
 
    * - ``MAX_LENGTH``
      - Drain round
-     - Lossless depth
+     - Depth that loses no frame for a full queue
    * - 1518
      - 686 cycles, 486 ns
      - 9
@@ -231,9 +243,9 @@ the one being read.
      - 1813 cycles, 1285 ns
      - 22
 
-At 24 entries the block is lossless for this mix at every ``MAX_LENGTH``
-up to the register's largest value, 4,095 octets. At 20 entries it would be
-lossless up to about 3,800 octets, and at 8 entries it would drop two or
+At 24 entries the block loses no frame of this mix for a full queue at
+every ``MAX_LENGTH`` up to the register's largest value, 4,095 octets. At 20
+entries it would lose none up to about 3,800 octets, and at 8 entries it would drop two or
 three frames of the 2,000-octet mix. Such drops are counted in
 ``DROP_QUEUE_FULL``, and the mix testbench run checks the count at the
 chosen depth.
@@ -657,3 +669,22 @@ routes miss setup by more than 15 ps (2.3% of the period) or hold by more
 than 5 ps, and the ECO stage repairs to zero on its own extraction. Hold at
 FF is judged after the tree, before routing, because SLVT cells and the
 shorter period shorten the fast paths too.
+
+Layouts of release 1.3
+----------------------
+
+Release 1.3 carries the bank-word release and the AXI4-Lite handshake fix
+in both grades. Both are laid out from the RTL through every stage, in the
+frozen outline, and the floorplan copies every signal pin from release
+1.1's layout (``flow/pins_release_1_1.def``), so the chip's slot, pins and
+pin order do not change. The sign-off command's frozen check holds each
+final layout to its own floorplan for ports, pins, pin order and outline.
+
+Both grades run the clock pad stage after routing. The new tree of the
+1.41 GHz grade left a group of leaves about 40 ps ahead of the mean, and
+66.9 ps of core skew at SS. Its pad stage, with a floor of 305 ps and a
+ceiling of 335 ps, buffers 37 nets and brings the skew to 56.8 ps. The
+1.5 GHz grade's tree had no register before its 310 ps floor, so its pad
+stage changed nothing, and its skew at SS is 56.8 ps with 372.4 ps of
+insertion (run 33). The pad thresholds follow a tree, so a rebuilt tree
+must be judged again.

@@ -173,3 +173,34 @@ Coverage, the gate-level runs and the rest of the sign-off were not run.
 The read-ahead bound of the model stays at 16 beats while the stream is
 held, although the specification now allows at most five, so the
 ``FREE_WORDS`` checks accept a wider range than the block can show.
+
+Largest frame length without bank-full drops
+--------------------------------------------
+
+On the fixed RTL, a scratch copy of the bench (not committed) sent eight
+frames of one length ``L`` on each of the eight ports at once, each port at
+its full rate (one block in every fourth lane cycle, both lanes full, all
+ports aligned and in phase), two idle blocks between frames, ``pb_ready_i``
+high, core period 0.709 ns, seed 1. The length was scanned from 2,500 to
+3,000 octets and then narrowed to one octet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``L`` (octets)
+     - Frames dropped for a full bank
+   * - 2000
+     - 0 of 64
+   * - 2928
+     - 0 of 64 (also with seeds 2 and 3, and with 16 frames a port)
+   * - 2929
+     - 4 of 64
+   * - 2944
+     - 4 of 64, every other frame of port 7
+   * - 4095
+     - 28 of 64, four on each of ports 1 to 7
+
+So 2,928 octets (183 words) is the largest length at which every port at
+its full rate loses no frame for a full bank. At a core period of 0.666 ns,
+2,960 octets lost none and 2,992 lost four; that grade was not narrowed
+further. The reference model raised no error in any of these runs.

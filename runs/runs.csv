@@ -33,3 +33,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 29_grade_clock_pad_stage,04e37c0,route,20.4,0,6.9,0,0,,clock pad stage in the 1.5 GHz grade flow (15 BUFx4 on early core clock nets after routing) and ECO setup margin 15 ps: core skew at SS 56.0 ps (was 64.2) insertion 367.3 ps; sign-off routing slack frozen pass; make checks and read-back pass; a 5 ps margin left the SS view minimum period at 666.3 ps (now 657.9)
 30_grade_pad_signoff,4dfc8d2,signoff,20.4,0,6.9,0,0,14877,1.5 GHz grade with the clock pad stage from a clean checkout: SIGNOFF PASS 29 passed; base and release 1.1 equal; make checks all passed (core skew at SS 56.0 ps insertion 367.3 ps); read-back passes; --record renewed the grade rows; 137 min beside the CI rehearsal
 31_grade_pad_release_run,4dfc8d2,signoff,20.4,0,6.9,0,0,14877,1.5 GHz grade release run on the build of run 30: SIGNOFF PASS 30 passed with the record check; figures equal to run 30; 67 min
+32_release_and_handshake_cases,d99de52,bench,,,,,,,new bench cases fail on the RTL of 672bcc1 (4 of 8 long frames; MAX_LENGTH written and a counter cleared in a control reset) and pass on 6803be9; bench 12 of 12 both grades; mutants 26 of 30 and 18 of 20; largest frame length without bank-full drops at full eight-port load 2928 octets
+33_release_1_3_layouts,c9cbc83,route,19.5,0,6.7,0,0,,both grades laid out anew from the RTL with release 1.1's pins (pin reference); 1.41 GHz grade skew at SS 66.9 ps without pads and 56.8 with the clock pad stage (37 nets); 1.5 GHz grade skew 56.8 ps (pad stage changed nothing); crossings entry order fixed; frozen check passes on both; figures of the 1.41 GHz grade's flow
