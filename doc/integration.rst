@@ -10,21 +10,43 @@ routed on M1 to M7, with its supply straps on M7 as pins. The chip routes
 over it on M8 and M9.
 
 What the block does at its ports is specified in the interface
-specification. The block is signed off: the whole sign-off of release
-1.1 from a clean checkout gives SIGNOFF PASS (see `Open items`_ for what
-stays open or estimated). Every figure below is of release 1.1, commit
-7254925, as its clean-checkout build made it (run 21 of the run records).
-Release 1.1 is release 1.0 (commit 26e7bc6) with one functional ECO,
-placed and routed on 1.0's layout, so that you can take it without
-floorplan or clock changes: `ECO from release 1.0`_ lists what changed.
-The block keeps the outline frozen at RTL freeze and stops the core clock
-at five root gates in idle, with the gates held beside the clock pin and
-the late port registers moved to nearer leaves of their branch. `Figures
-and their sources`_ names the run and the log that each figure comes
-from.
+specification. Release 1.3 is the current release, in both grades, and is
+not yet signed off: its clean-checkout sign-off runs (34 and 35) had not
+ended when these notes were written. `Release 1.3`_ says what changes for
+you. Every figure in the sections after it is of release 1.1, commit
+7254925, as its clean-checkout build made it (run 21 of the run records),
+or of release 1.2 where the section `1.5 GHz grade`_ says so, and is
+renewed when release 1.3 is signed off. `Figures and their sources`_
+names the run and the log that each figure comes from.
 
-ECO from release 1.0
---------------------
+Release 1.3
+-----------
+
+Release 1.3 changes two functions, in both grades:
+
+- A port's bank words are freed one by one as the drain reads them, where
+  releases 1.1 and 1.2 freed a frame's words only with the read of its
+  last word. One port at its full rate now keeps every frame of any
+  accepted length, ``FREE_WORDS`` reads higher while a frame is being
+  sent, and fewer frames are counted in ``DROP_BANK_FULL``. With all eight
+  ports at their full rate, frames longer than 2,928 octets can still be
+  dropped for a full bank (plan, Throughput).
+- An AXI4-Lite access is performed only when its valid inputs are still
+  high at the end of the ready cycle. A master that enters reset while a
+  ready is up no longer has the address and data it drives in reset
+  written, and no counter is cleared by a read that was not transferred.
+
+The latency in cycles, the throughput, the registers and every other port
+behaviour are as before. Both grades are laid out again from the RTL in
+the same outline, with every pin, its layer, shape and place, copied from
+release 1.1's layout, so the chip's slot and pin order do not change.
+Macros, cells, clock trees and scan chains moved, so take every view of
+the grade again (GDS, LEF, Liberty, SPEF, SDC, netlist and
+``ufr_scan_chains.txt``), and time and balance the chip again with them.
+The chain count, lengths and domains are unchanged.
+
+ECO from release 1.0 (release 1.1)
+----------------------------------
 
 Release 1.1 changes one function. When a port's frame is open and the
 port's next block cuts it (a start block, a block that starts a codeword
