@@ -10,9 +10,10 @@ routed on M1 to M7, with its supply straps on M7 as pins. The chip routes
 over it on M8 and M9.
 
 What the block does at its ports is specified in the interface
-specification. Release 1.3 is the current release, in both grades, and is
-not yet signed off: its clean-checkout sign-off runs (34 and 35) had not
-ended when these notes were written. `Release 1.3`_ says what changes for
+specification. Release 1.3 is the current release, in both grades. Its
+clean-checkout sign-off gave SIGNOFF PASS for both (run 34), and the
+1.5 GHz grade's hand-off read-back missed one item (``pb_ready_i`` setup at
+SS, views 5.4 ps below the layout). `Release 1.3`_ says what changes for
 you. Every figure in the sections after it is of release 1.1, commit
 7254925, as its clean-checkout build made it (run 21 of the run records),
 or of release 1.2 where the section `1.5 GHz grade`_ says so, and is

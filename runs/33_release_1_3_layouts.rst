@@ -96,4 +96,4 @@ the locked limits now hold; the sign-off command refused to run with both
 (``SIGNOFF ERROR: there are two lists of open items``).
 
 Not run here: the whole sign-off, the hand-off read-back and the release
-runs. Those are made from clean checkouts (runs 34 and 35).
+runs. Those were made from clean checkouts (run 34).

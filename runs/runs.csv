@@ -35,3 +35,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 31_grade_pad_release_run,4dfc8d2,signoff,20.4,0,6.9,0,0,14877,1.5 GHz grade release run on the build of run 30: SIGNOFF PASS 30 passed with the record check; figures equal to run 30; 67 min
 32_release_and_handshake_cases,d99de52,bench,,,,,,,new bench cases fail on the RTL of 672bcc1 (4 of 8 long frames; MAX_LENGTH written and a counter cleared in a control reset) and pass on 6803be9; bench 12 of 12 both grades; mutants 26 of 30 and 18 of 20; largest frame length without bank-full drops at full eight-port load 2928 octets
 33_release_1_3_layouts,c9cbc83,route,19.5,0,6.7,0,0,,both grades laid out anew from the RTL with release 1.1's pins (pin reference); 1.41 GHz grade skew at SS 66.9 ps without pads and 56.8 with the clock pad stage (37 nets); 1.5 GHz grade skew 56.8 ps (pad stage changed nothing); crossings entry order fixed; frozen check passes on both; figures of the 1.41 GHz grade's flow
+34_release_1_3_signoff,c9cbc83,signoff,30.6,0,6.7,0,0,14638,1.41 GHz grade from a clean checkout: SIGNOFF PASS 29 passed; make checks all passed (core skew at SS 56.8 ps); hand-off read-back passes; load 88.6%; 81 min
+34_release_1_3_signoff,c9cbc83,signoff,41.6,0,1.3,0,0,14584,1.5 GHz grade from a clean checkout beside it: SIGNOFF PASS 29 passed; make checks all passed (core skew at SS 56.8 ps); hand-off read-back fails pb_ready_i setup at SS (views 35.9 ps against layout 41.3 ps; 5.4 ps apart; bar 5); load 83.2%; 81 min

@@ -10,7 +10,7 @@ SRAM macros, in two grades with the same outline and pins: 1.41 GHz and
 
 ![Routed layout](doc/layout_1500.png)
 
-The picture is the routed layout of the 1.5 GHz grade (run 33, commit
+The picture is the routed layout of the 1.5 GHz grade (run 34, commit
 c9cbc83), with its M4 and M5 wiring, drawn by `make picture GRADE=1500`
 (flow/picture.tcl, reduced for this page): frame banks on the south edge,
 LLID tables and counter banks in the north-east, lane pins on the west
@@ -20,47 +20,52 @@ grade's layout into `doc/layout.png`.
 `make signoff` signs off the 1.41 GHz grade (`signoff/ufr.toml`), and
 `make signoff GRADE=1500` the 1.5 GHz grade (`signoff/ufr_1500.toml`).
 
-**Release 1.3, both grades: not yet signed off.** Release 1.3 fixes two
-faults at the ports: a port's bank words were freed only with the read of
-a frame's last word, so back-to-back long frames of one port were dropped
-for a full bank with the stream never stalled, and the AXI4-Lite engine
-performed an access whose valids had fallen at the end of its ready cycle
-(a master entering reset), writing what the master drove in reset or
-clearing a counter. The bench cases of run 32 fail on the RTL of release
-1.1 and 1.2 and pass on the new RTL. Both grades are laid out again from
-the RTL in the same outline, with every pin copied from release 1.1's
-layout (run 33). The sign-off from clean checkouts of commit c9cbc83,
-`make signoff SIGNOFF_FLAGS="--record -j 4" THREADS=8` for each grade
-(runs 34 and 35), was started and had not ended when this README was
-written, so no figure of it stands below and the block is not signed off
-in release 1.3. Releases 1.1 (1.41 GHz) and 1.2 (1.5 GHz) stay signed off
-with the faults above; see [Earlier releases](#earlier-releases).
+**Release 1.3, both grades: SIGNOFF PASS; the 1.5 GHz grade's hand-off
+read-back misses one item.** Release 1.3 fixes two faults at the ports: a
+port's bank words were freed only with the read of a frame's last word, so
+back-to-back long frames of one port were dropped for a full bank with the
+stream never stalled, and the AXI4-Lite engine performed an access whose
+valids had fallen at the end of its ready cycle (a master entering reset).
+The bench cases of run 32 fail on the RTL of releases 1.1 and 1.2 and pass
+on the new RTL and on both grades' routed netlists. Both grades are laid
+out again from the RTL in the same outline, with every pin copied from
+release 1.1's layout (run 33). From fresh clones of commit c9cbc83 with an
+empty build link and home folder, `make signoff SIGNOFF_FLAGS="--record -j
+4" THREADS=8` gave SIGNOFF PASS with 29 checks for each grade, and `make
+checks` passed in both (run 34). The hand-off read-back passed for the
+1.41 GHz grade and failed one item for the 1.5 GHz grade: the views'
+setup slack of `pb_ready_i` at SS is 5.4 ps below the layout's, against a
+5 ps bar. That miss is open. The release runs (`--release`) were not made,
+so the README names no release commit for 1.3 yet.
+Releases 1.1 (1.41 GHz) and 1.2 (1.5 GHz) carry the faults above; see
+[Earlier releases](#earlier-releases).
 
 ## Targets
 
 Each figure names the run and the commit that made it. Run records are in
-`runs/`. Figures of run 33 come from the working build of commit c9cbc83
-(flow reports and the project's own measurements, `make checks`), not
-from a clean checkout; the sign-off figures of release 1.3 await runs 34
-and 35.
+`runs/`. Sign-off figures come from `signoff run` in run 34 (clean
+checkouts of commit c9cbc83), the rest from the project's own measurements
+(`make checks`) in the same run unless another run is named.
 
 | Target | Limit | 1.41 GHz grade | 1.5 GHz grade |
 |---|---|---|---|
-| Setup, both modes, every corner | slack >= 0 at 709 / 666 ps | +19.5 ps at SS by the flow (run 33); sign-off pending | sign-off slack check passed, 36 of 36 items (run 33, layout groups only) |
-| Hold, both modes, every corner | slack >= 0 | +6.7 ps at FF by the flow (run 33); sign-off pending | in the same slack check (run 33) |
-| Core clock insertion at SS | <= 380 ps | 361.7 ps (run 33) | 372.4 ps (run 33) |
-| Core clock skew at SS / FF | <= 60 ps | 56.8 / 36.9 ps (66.9 ps at SS before the clock pad stage, run 33) | 56.8 / 42.8 ps (run 33) |
-| Lane insertion / spread at SS | <= 150 / 25 ps | pending | at most 145.6 / 14.3 ps (run 33) |
-| Frozen: ports, pins, pin order, outline | as release 1.1 | sign-off frozen check passed, and the final DEF's outline and pins equal release 1.1's (run 33) | the same (run 33) |
-| Sustained load | at least 88.0% (82.7 to 83.8% at 0.666 ns) | pending | pending |
-| First beat after the terminate's pop | at most 13 cycles | 9 to 11 cycles by schedule, unchanged by the fix (interface specification) | the same |
-| Idle cell power, TT / SS | <= 15% | pending | 7.3% / 10.6% (run 33) |
-| SLVT share | <= 25% | pending | 0.0% (run 33) |
-| Starting utilization | 63% | 62.1% (frozen outline) | 62.1% (run 33) |
+| Setup, both modes, every corner | slack >= 0 at 709 / 666 ps | +30.6 ps (was +17.3 in 1.1) | +41.6 ps (was +20.4 in 1.2) |
+| Hold, both modes, every corner | slack >= 0 | +6.7 ps (was +4.3) | +1.3 ps (was +6.9) |
+| Core clock insertion at SS | <= 380 ps | 361.7 ps | 372.4 ps |
+| Core clock skew at SS / FF | <= 60 ps | 56.8 / 36.9 ps (66.9 ps at SS without the clock pad stage, run 33) | 56.8 / 42.8 ps |
+| Lane insertion / spread at SS | <= 150 / 25 ps | at most 126.3 / 11.5 ps | at most 145.6 / 14.3 ps |
+| Frozen: ports, pins, pin order, outline | as release 1.1 | frozen check passes; final outline and pins equal release 1.1's (run 33) | the same |
+| Sustained load | at least 88.0% (82.7 to 83.8% at 0.666 ns) | 88.6%, unchanged | 83.2%, unchanged |
+| First beat after the terminate's pop | at most 13 cycles | 9 to 11 cycles by schedule, unchanged (interface specification); bench latency checks pass | the same |
+| Idle cell power, TT / SS | <= 15% | 6.7% / 10.0% | 7.3% / 10.6% |
+| Power at TT (sustained run) | none set | 129.5 mW | 131.9 mW |
+| SLVT share | <= 25% | 0.0% | 0.0% |
+| Starting utilization | 63% | 62.1% (frozen outline) | 62.1% |
 | Die | 211.68 x 252.72 um | 211.68 x 252.72 um | the same |
-| Four-state reset check | no control output unknown | pending | 0 unknown samples, RTL and netlist (run 33) |
-| Bench | every run passes | 12 of 12, 18 of 18 items (run 32) | 12 of 12, 18 of 18 items (run 32) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (run 32) | pending (run 35) |
+| Four-state reset check | no control output unknown | 0 unknown samples, RTL and netlist | the same |
+| Bench on RTL and routed netlist | every run passes | 18 of 18 bench items, 24 of 24 gate-level items | the same |
+| Mutants caught | 85% of 30, 70% of 20 in control | mutant check passes (26 of 30, 18 of 20 in run 32) | mutant check passes |
+| Hand-off read-back | views within 5 ps of the layout | passes | fails: `pb_ready_i` setup at SS 5.4 ps apart |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -80,8 +85,10 @@ every port at its full rate loses no frame for a full bank: 2,928 octets
 
 Open, and known weaknesses:
 
-- The sign-off of release 1.3 (runs 34 and 35), its measurements and the
-  hand-off read-back had not ended when this was written.
+- The 1.5 GHz grade's hand-off read-back fails one item: the views give
+  `pb_ready_i` 35.9 ps of setup slack at SS against the layout's 41.3 ps
+  (run 34). The cause was not traced.
+- The release runs of release 1.3 were not made.
 - The core skew at SS keeps 3.2 ps to its limit in both grades, and rests
   on the clock pad stage's thresholds, which follow the tree.
 - The frozen check compares each final layout with its own floorplan. That
