@@ -398,6 +398,48 @@ foreach lane {0 1} {
   }
 }
 
+# Give every output port whose net also drives logic inside the block a
+# buffer of its own
+# The timing model written for the level above times the block at each
+# output's largest load, so logic on a port's net is timed through that
+# load. The stream registers feed their own outputs back into their hold
+# muxes, and the setup of pb_ready_i into them read 5.4 ps worse in the
+# 1.5 GHz grade's slow view than in its layout (run 35). Behind its buffer
+# the register sees only the buffer's input, whatever the load outside.
+# The buffers go in after the trees, which they would otherwise reshape:
+# given before them, both grades' core skew at SS rose to 69 ps (run 35).
+set late_output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set inner_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inner_loads
+    }
+  }
+  if {$inner_loads == 0} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block $output_buffer $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set inner_net [odb::dbNet_create $block ${name}_in]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
+  incr late_output_buffers
+}
+detailed_placement
+puts "output ports given a buffer of their own after the trees: $late_output_buffers"
+
 # Read the constraints again, now that port budgets can follow the trees
 set ::clock_tree_built 1
 if {[info exists ::env(SDC_FILE)]} {

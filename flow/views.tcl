@@ -13,6 +13,11 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $results_dir/final.odb
+
+# Settings of the tool that writes the views, where its make rule names them
+if {[info exists ::env(VIEW_SETUP)] && $::env(VIEW_SETUP) ne ""} {
+  source $::env(VIEW_SETUP)
+}
 set views_dir $results_dir/views
 file mkdir $views_dir
 
