@@ -224,7 +224,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream.py
 
 # Hand-off timing views, each corner and mode in a session of its own
 VIEW_CORNERS := slow typical fast
-VIEW_INPUTS  := $(PNR_DIR)/final.odb flow/views.tcl flow/common.tcl $(FUNC_SDC) $(SHIFT_SDC)
+VIEW_INPUTS  := $(PNR_DIR)/final.odb flow/views.tcl flow/common.tcl tools/views_setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
 VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/ufr_$(corner).lib $(PNR_DIR)/views/ufr_$(corner).spef) \
   $(PNR_DIR)/views/ufr_func.sdc $(PNR_DIR)/views/ufr_shift.sdc $(PNR_DIR)/views/ufr.lef
 
@@ -233,7 +233,7 @@ define view_session
 	@mkdir -p $(PNR_DIR)/views
 	@echo "layout: views, $(2) mode at the $(1) corner"
 	RESULTS_DIR=$(PNR_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) SDC_STEM=$(SDC_STEM) FLOW_HOME=$(FLOW_HOME) \
-	  laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl \
+	  VIEW_SETUP=tools/views_setup.tcl laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl \
 	  2>&1 | tee $(PNR_DIR)/views_$(2)_$(1).log | grep -Ei '^(wrote|error)'
 endef
 
