@@ -174,3 +174,31 @@ proc report_gating {} {
       $port $gates [expr {$total * 1e15}] [expr {100 * $gated / $total}]]
   }
 }
+
+# Buffer each input port that meets logic directly
+# Placement buffers only the ports whose nets break a limit, and sign-off
+# wants a buffer between every switching port and the logic behind it.
+# Timing repair can take such a buffer out again, so routing calls this
+# once more after its repairs.
+proc buffer_input_ports {} {
+  set count 0
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set buffered [expr {[llength $loads] == 1}]
+    foreach pin $loads {
+      if {![regexp {^(BUF|INV)} [get_property [$pin instance] ref_name]]} {
+        set buffered 0
+      }
+    }
+    if {!$buffered && [llength $loads] > 0} {
+      insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net $net \
+        -buffer_name input_buffer -net_name input_buffer
+      incr count
+    }
+  }
+  return $count
+}

@@ -7,27 +7,7 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # Buffer each input port that meets logic directly
-# Placement buffers only the ports whose nets break a limit, and sign-off
-# wants a buffer between every switching port and the logic behind it.
-set port_buffers 0
-foreach port [all_inputs -no_clocks] {
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq ""} {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set buffered [expr {[llength $loads] == 1}]
-  foreach pin $loads {
-    if {![regexp {^(BUF|INV)} [get_property [$pin instance] ref_name]]} {
-      set buffered 0
-    }
-  }
-  if {!$buffered && [llength $loads] > 0} {
-    insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net $net \
-      -buffer_name input_buffer -net_name input_buffer
-    incr port_buffers
-  }
-}
+set port_buffers [buffer_input_ports]
 
 # Give an output port a buffer of its own where its net also drives another port
 # Otherwise the timing model written for the level above times the second

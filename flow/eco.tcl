@@ -58,10 +58,17 @@ proc measure {label markers} {
     setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
     hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
     hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count] \
     markers $markers]
+
+  # Count the limits with the test mode input free
+  # The constraints hold scan_mode_i at 0, and the timer gives a constant net
+  # no slew, while sign-off checks every net. Its input buffer drove 13
+  # gates across the die with 353 ps at SS in the 1.41 GHz grade (run 35).
+  unset_case_analysis [get_ports scan_mode_i]
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  dict set figures fanout [sta::max_fanout_violation_count]
+  set_case_analysis 0 [get_ports scan_mode_i]
 
   set enables {}
   foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input"] {
@@ -153,7 +160,9 @@ puts "eco: [dict size $guarded] clock tree and dont_touch cells held"
 set original [snapshot]
 global_route -start_incremental
 if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+  unset_case_analysis [get_ports scan_mode_i]
   repair_design
+  set_case_analysis 0 [get_ports scan_mode_i]
 }
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} {
   repair_timing -setup -setup_margin $setup_margin
@@ -162,6 +171,7 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} 
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < 0} {
   repair_timing -hold -hold_margin 5
 }
+puts "eco: input ports given a buffer again after the repairs: [buffer_input_ports]"
 foreach inst $held {
   $inst setDoNotTouch 0
 }

@@ -18,6 +18,7 @@ report_trees
 repair_timing -setup -setup_margin 5
 slvt_swap groute 5
 repair_timing -hold -hold_margin 5
+puts "input ports given a buffer again after the repairs: [buffer_input_ports]"
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results_dir/6_congestion.rpt
