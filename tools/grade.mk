@@ -20,8 +20,11 @@ GRADE_EXTRA_finish := flow/corners.tcl flow/vt_swap.tcl
 # The clock pads on the routed layout (flow/clock_pad.tcl, run 28): a
 # buffer after the driver of each core clock net whose registers are all
 # clocked before PAD_FLOOR ps and none after PAD_CEILING ps at the slow
-# corner; the ECO stage then repairs from the padded database
-GRADE_PAD_SETTINGS := PAD_FLOOR=310 PAD_CEILING=340 PAD_CELL=BUFx4_ASAP7_75t_L
+# corner; the ECO stage then repairs from the padded database. The floor
+# of 322 ps lifts every net whose earliest register lies more than 55 ps
+# before the latest one (376.8 ps at SS in run 36, where a floor of 310
+# padded nothing and the core skew at SS was 62.2 ps)
+GRADE_PAD_SETTINGS := PAD_FLOOR=322 PAD_CEILING=340 PAD_CELL=BUFx4_ASAP7_75t_L
 
 # Settings of the grade's stages: the SLVT rule of flow/vt_swap.tcl and
 # the memories' clock buffers beside their leaves (flow/cts.tcl)
