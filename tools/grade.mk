@@ -24,7 +24,7 @@ GRADE_EXTRA_finish := flow/corners.tcl flow/vt_swap.tcl
 # of 322 ps lifts every net whose earliest register lies more than 55 ps
 # before the latest one (376.8 ps at SS in run 36, where a floor of 310
 # padded nothing and the core skew at SS was 62.2 ps)
-GRADE_PAD_SETTINGS := PAD_FLOOR=322 PAD_CEILING=340 PAD_CELL=BUFx4_ASAP7_75t_L
+GRADE_PAD_SETTINGS := PAD_FLOOR=322 PAD_CEILING=340 PAD_CELL=BUFx12_ASAP7_75t_L
 
 # Settings of the grade's stages: the SLVT rule of flow/vt_swap.tcl and
 # the memories' clock buffers beside their leaves (flow/cts.tcl)
