@@ -10,15 +10,15 @@ routed on M1 to M7, with its supply straps on M7 as pins. The chip routes
 over it on M8 and M9.
 
 What the block does at its ports is specified in the interface
-specification. Release 1.3 is the current release, in both grades. Its
-clean-checkout sign-off gave SIGNOFF PASS for both (run 34), and the
-1.5 GHz grade's hand-off read-back missed one item (``pb_ready_i`` setup at
-SS, views 5.4 ps below the layout). `Release 1.3`_ says what changes for
-you. Every figure in the sections after it is of release 1.1, commit
-7254925, as its clean-checkout build made it (run 21 of the run records),
-or of release 1.2 where the section `1.5 GHz grade`_ says so, and is
-renewed when release 1.3 is signed off. `Figures and their sources`_
-names the run and the log that each figure comes from.
+specification. Release 1.3 is the current release, in both grades, at
+commit a53a09a. Its clean-checkout sign-off in run 36 ended before it gave
+a verdict, with every check that had ended passing in both grades (see
+`Open items`_). The read-back of both grades' views passes, and so do the
+project's measurements, except the 1.5 GHz grade's core skew at SS.
+`Release 1.3`_ says what changes for you. Every figure in the sections
+after it is of release 1.3 as run 36 built it, unless its sentence names an
+earlier release and run. `Figures and their sources`_ names the run and
+the log that each figure comes from.
 
 Release 1.3
 -----------
@@ -41,10 +41,11 @@ The latency in cycles, the throughput, the registers and every other port
 behaviour are as before. Both grades are laid out again from the RTL in
 the same outline, with every pin, its layer, shape and place, copied from
 release 1.1's layout, so the chip's slot and pin order do not change.
-Macros, cells, clock trees and scan chains moved, so take every view of
-the grade again (GDS, LEF, Liberty, SPEF, SDC, netlist and
-``ufr_scan_chains.txt``), and time and balance the chip again with them.
-The chain count, lengths and domains are unchanged.
+Macros, cells, clock trees and scan chains moved, and every output port
+whose net also drives logic inside the block now has a buffer at its pin
+(see `Pins`_). Take every view of the grade again (GDS, LEF, Liberty,
+SPEF, SDC, netlist and ``ufr_scan_chains.txt``), and time and balance the
+chip again with them. The chain count, lengths and domains are unchanged.
 
 ECO from release 1.0 (release 1.1)
 ----------------------------------
@@ -118,7 +119,7 @@ each file and a comparison of every timing table of the two hand-offs
 So you can take the ECO by replacing the GDS, netlist, SPEF, Liberty and
 constraint files of release 1.0 with those of 1.1, with no change to your
 floorplan, pin routing, power grid or clock tree. The port slacks of the
-block itself moved by at most 0.9 ps (`Port budgets`_).
+block itself moved by at most 0.9 ps (run 21).
 
 Views
 -----
@@ -159,7 +160,9 @@ Views
 Use each timing view with the constraint file of the same corner. Each
 view was written in a session that loaded its corner alone, from the
 functional constraints without ``set_driving_cell``, so that no other
-corner's delays and no input driver enter its arcs.
+corner's delays and no input driver enter its arcs. Where a gate has
+several inputs on one net, the views' writer times those inputs one by one,
+as OpenSTA does, and not as switching together.
 
 The views hold nominal delays on their clock-to-output arcs, while their
 setup and hold arcs already include the block's derates. Time them with
@@ -237,6 +240,12 @@ Place the block so that its west edge faces the FEC decoders, its east
 edge the packet buffer, and its north edge the control bus and the MPCP
 timer. The lane pins sit 0.576 um apart, in the order of their bit index.
 
+Every output port whose net also drives logic inside the block is driven
+by a ``BUFx4_ASAP7_75t_L`` of its own, placed at its pin and added after
+the clock trees: 189 ports in the 1.41 GHz grade and 215 in the 1.5 GHz
+grade (run 36). The load that the chip puts on such a port therefore does
+not reach the block's inner timing.
+
 Clocks
 ------
 
@@ -285,24 +294,24 @@ counted positive:
      - FF
      - Bounds
    * - ``clk_core`` to ``clk_ctrl``, setup slack
-     - 146.2 ps
-     - 419.8 ps
+     - 121.8 ps
+     - 403.3 ps
      - ``clk_ctrl_i`` early
    * - ``clk_core`` to ``clk_ctrl``, hold slack
-     - 57.3 ps
-     - 20.2 ps
+     - 88.5 ps
+     - 39.5 ps
      - ``clk_ctrl_i`` late
    * - ``clk_ctrl`` to ``clk_core``, setup slack
-     - 71.2 ps
-     - 373.5 ps
+     - 91.9 ps
+     - 383.2 ps
      - ``clk_ctrl_i`` late
    * - ``clk_ctrl`` to ``clk_core``, hold slack
-     - 82.5 ps
-     - 30.7 ps
+     - 55.2 ps
+     - 21.1 ps
      - ``clk_ctrl_i`` early
 
-So ``clk_ctrl_i`` may lag ``clk_core_i`` by at most 20 ps and lead it by at
-most 30 ps at the pins, both set by hold at FF, on top of the block's own
+So ``clk_ctrl_i`` may lag ``clk_core_i`` by at most 39 ps and lead it by at
+most 21 ps at the pins, both set by hold at FF, on top of the block's own
 uncertainty.
 
 Each lane clock is forwarded with its 36 data pins and is center-aligned
@@ -321,18 +330,18 @@ then leave this margin in the window:
      - Setup at FF
      - Hold at FF
    * - Lane 0
-     - 83.7 ps
-     - 36.5 ps
-     - 95.9 ps
-     - 74.8 ps
+     - 79.6 ps
+     - 47.2 ps
+     - 94.8 ps
+     - 79.7 ps
    * - Lane 1
-     - 91.1 ps
-     - 32.4 ps
-     - 101.3 ps
-     - 71.8 ps
+     - 83.6 ps
+     - 42.1 ps
+     - 97.6 ps
+     - 75.7 ps
 
-The lane trees reach their 72 capture flops in at most 135.0 ps at SS, with
-at most 14.8 ps of spread between them (``lane_report_SS.txt``).
+The lane trees reach their 72 capture flops in at most 126.6 ps at SS, with
+at most 11.2 ps of spread between them (``lane_report_SS.txt``).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -353,38 +362,38 @@ the clock pin (rising edge, zero input transition, nominal delays):
      - FF min
      - FF max
    * - ``clk_core_i``
-     - 276.6 ps
-     - 362.4 ps
-     - 202.9 ps
-     - 274.3 ps
-     - 159.2 ps
-     - 224.5 ps
+     - 268.5 ps
+     - 347.2 ps
+     - 201.4 ps
+     - 257.4 ps
+     - 159.0 ps
+     - 205.8 ps
    * - ``clk_ctrl_i``
-     - 319.6 ps
-     - 327.7 ps
-     - 236.5 ps
-     - 242.1 ps
-     - 187.0 ps
-     - 191.3 ps
+     - 294.0 ps
+     - 301.5 ps
+     - 217.6 ps
+     - 223.0 ps
+     - 172.2 ps
+     - 176.4 ps
    * - ``lane0_clk_i``
-     - 87.3 ps
-     - 138.8 ps
-     - 64.9 ps
-     - 102.8 ps
-     - 52.0 ps
-     - 82.7 ps
+     - 83.9 ps
+     - 170.1 ps
+     - 62.8 ps
+     - 126.2 ps
+     - 51.1 ps
+     - 101.6 ps
    * - ``lane1_clk_i``
-     - 95.3 ps
-     - 149.5 ps
-     - 70.7 ps
-     - 110.7 ps
-     - 56.9 ps
-     - 88.8 ps
+     - 85.9 ps
+     - 142.4 ps
+     - 64.7 ps
+     - 105.6 ps
+     - 52.7 ps
+     - 84.6 ps
 
 The core figures include the trunk, the root gates and the group trees
 behind them (see `Root clock gates`_). Timed at the registers themselves
 with the layout's parasitics, the core tree reaches its latest register in
-360.2 ps with 52.8 ps of skew at SS (209.5 ps and 34.9 ps at FF), within
+361.4 ps with 55.8 ps of skew at SS (217.0 ps and 39.7 ps at FF), within
 the specification's 380 ps and 60 ps. The lane clocks need no balancing
 against the rest of the chip, because their data are timed against the lane
 clock at the pin.
@@ -396,8 +405,8 @@ The core clock is stopped in idle at five root clock gates, one for each
 group of registers that can stop together: the pipeline, the descriptor
 queues, the frame banks, the drain with the LLID tables and counter banks,
 and the register file. ``clk_core_i`` drives one buffer and loads your tree
-with about 2 fF (1.77 fF at SS to 2.00 fF at FF, the pin capacitance of the
-timing views). The trunk behind that buffer feeds the five gates, which
+with about 1.6 fF (1.54 fF at SS to 1.77 fF at FF, the pin capacitance of
+the timing views). The trunk behind that buffer feeds the five gates, which
 stand beside the pin, and the few registers that stay on the free clock. A
 gate opens at least one cycle before its group must take data and closes
 four cycles after its last wake term falls, so the block's latency and
@@ -527,26 +536,26 @@ from the clock edge at the input of the clock pin's driving cell:
      - FF early
      - FF late
    * - ``clk_core``
-     - 292.1 ps
-     - 341.1 ps
-     - 215.7 ps
-     - 248.7 ps
-     - 170.8 ps
-     - 197.5 ps
+     - 286.7 ps
+     - 334.3 ps
+     - 210.8 ps
+     - 248.2 ps
+     - 169.6 ps
+     - 196.6 ps
    * - ``clk_ctrl``
-     - 308.5 ps
-     - 348.7 ps
-     - 228.3 ps
-     - 257.5 ps
-     - 180.4 ps
-     - 203.0 ps
+     - 284.1 ps
+     - 321.3 ps
+     - 210.3 ps
+     - 237.3 ps
+     - 166.3 ps
+     - 187.1 ps
    * - ``clk_scan``
-     - 131.9 ps
-     - 157.0 ps
-     - 96.4 ps
-     - 114.1 ps
-     - 76.3 ps
-     - 89.5 ps
+     - 145.5 ps
+     - 168.0 ps
+     - 106.7 ps
+     - 122.6 ps
+     - 84.2 ps
+     - 96.5 ps
 
 The block meets its budgets with this slack, from its own timing of the
 routed layout:
@@ -561,19 +570,19 @@ routed layout:
      - Setup at FF
      - Hold at FF
    * - ``pb_ready_i`` in
-     - 19.3 ps
-     - 61.3 ps
-     - 185.5 ps
-     - 28.1 ps
+     - 60.8 ps
+     - 64.4 ps
+     - 194.3 ps
+     - 26.6 ps
    * - ``mpcp_time_i`` in
-     - 137.5 ps
-     - 33.9 ps
-     - 275.1 ps
-     - 8.2 ps
+     - 146.0 ps
+     - 58.1 ps
+     - 278.8 ps
+     - 18.2 ps
 
-Clock-to-output from the edge at the clock pin's driving cell is 411.9 to
-581.1 ps at SS and 231.2 to 314.3 ps at FF on ``pb_*_o``, and 425.4 to
-567.7 ps at SS and 237.0 to 302.5 ps at FF on ``s_axil_*_o``.
+Clock-to-output from the edge at the clock pin's driving cell is 405.2 to
+547.3 ps at SS and 227.4 to 298.7 ps at FF on ``pb_*_o``, and 411.2 to
+510.6 ps at SS and 228.8 to 278.4 ps at FF on ``s_axil_*_o``.
 
 Power grid
 ----------
@@ -589,14 +598,15 @@ pitch of your M8 straps sets how far the current runs along M7.
 With ideal supplies on those straps and the memories at the sign-off
 power (their Liberty power on the sustained run plus their stated power of
 3.0 mW for a frame bank, 1.8 mW for an LLID table and 1.2 mW for a counter
-bank, 115.5 mW in all), the block's own static drop on the sustained run
-at TT is 0.700% (4.90 mV) on ``VDD`` and 0.744% (5.21 mV) on ``VSS``, both worst
-at about x 108.3, y 250.3 um, at the north end of the straps beside the
-core clock pin. The limit is 3% per rail for the chip and the block
-together, because the two drops add, so your grid down to the M7 straps
-may drop at most 2.29% on ``VDD`` and 2.25% on ``VSS``. The drop
-rests on the memories' typical-only view and stated power and is an
-estimate.
+bank, 115.5 mW in all), release 1.1's own static drop on the sustained run
+at TT was 0.700% (4.90 mV) on ``VDD`` and 0.744% (5.21 mV) on ``VSS`` in
+run 21, both worst at about x 108.3, y 250.3 um, at the north end of the
+straps beside the core clock pin. The limit is 3% per rail for the chip
+and the block together, because the two drops add, so with that drop your
+grid down to the M7 straps may drop at most 2.29% on ``VDD`` and 2.25% on
+``VSS``. These figures are not yet renewed for release 1.3, because its
+sign-off in run 36 wrote no report. The drop rests on the memories'
+typical-only view and stated power and is an estimate.
 
 Power
 -----
@@ -610,18 +620,18 @@ Power
      - Cells at SS
      - Memories
    * - Full load (both lanes at their peak rate)
-     - 15.18 mW
-     - 12.52 mW
+     - 15.66 mW
+     - 12.93 mW
      - 65.70 mW
    * - Idle (lane clocks running, no blocks)
-     - 0.95 mW
-     - 1.19 mW
+     - 1.04 mW
+     - 1.29 mW
      - 3.15 mW
 
-Idle cell power is 6.3% of full load at TT (9.5% at SS), within the limit
+Idle cell power is 6.6% of full load at TT (10.0% at SS), within the limit
 of 15%. In idle the root gates stop the clocks of 23,234 of the block's
 24,797 registers and of all 24 memories. What still toggles is the core
-trunk up to the root gates (21 clock cells, 0.21 mW at TT), the control and
+trunk up to the root gates (31 clock cells, 0.24 mW at TT), the control and
 lane trees, and the registers on the free clocks (the AXI4-Lite engine, the
 lane capture flops and FIFOs, the lane arbiter, the reset synchronizers and
 the gates' enables).
@@ -630,21 +640,24 @@ The memory column is the power of the 24 macros from their Liberty view
 alone, on the full-load window of the sustained run (2,317 to 12,317 ns).
 That view charges 1.345 pJ for each edge at a macro's clock pin and little
 for its other pins, so a macro's power follows its gated clock rather than
-its accesses: in that window the frame banks are clocked in every cycle
-(3.79 mW each) and the LLID tables and counter banks in 53% of the cycles
-(2.01 mW each), with 3.09 mW of leakage for all 24. The view is
-typical-only, so the SS column uses it too.
+its accesses. The split by macro was last measured in run 21 (release
+1.1), on the same window and the same memory total: the frame banks were
+clocked in every cycle (3.79 mW each) and the LLID tables and counter
+banks in 53% of the cycles (2.01 mW each), with 3.09 mW of leakage for
+all 24. The view is typical-only, so the SS column uses it too.
 
-The sign-off command puts the whole block at 129.0 mW at TT on the
-sustained run, 115.5 mW of it in the memories and 3.1 mW of it leakage. Its
-memory figure differs from the table for two reasons. It adds the
-memories' stated power (3.0 mW for a frame bank, 1.8 mW for an LLID table
+For release 1.1 (run 21) the sign-off command put the whole block at
+129.0 mW at TT on the sustained run, 115.5 mW of it in the memories and
+3.1 mW of it leakage. These figures are not yet renewed for release 1.3,
+because its sign-off in run 36 wrote no report. The sign-off memory
+figure differs from the table for two reasons. It adds the memories'
+stated power (3.0 mW for a frame bank, 1.8 mW for an LLID table
 and 1.2 mW for a counter bank, 48.0 mW for the 24 macros) to their
 Liberty power. And it takes the Liberty power over the whole run, from 0
 to 16,045 ns with the reset, the table clear, the load and the drain after
-the traffic, in which the LLID tables and counter banks are clocked in 56%
-of the cycles, so it finds about 67.5 mW, 1.8 mW more than the table. Both
-figures are at TT with the same Liberty view of the memories. The memory
+the traffic, in which the LLID tables and counter banks were clocked in
+56% of the cycles, so it found about 67.5 mW, 1.8 mW more than the table.
+Both figures are at TT with the same Liberty view of the memories. The memory
 figures rest on the memories' typical-only view and stated power, and are
 estimates.
 
@@ -735,190 +748,198 @@ a tenth slower and shows the read-back failing on it.
      - FF layout
      - Apart
    * - ``pb_ready_i`` setup slack
-     - 19.3
-     - 19.3
-     - -0.1
-     - 184.5
-     - 185.5
-     - -1.0
+     - 60.3
+     - 60.8
+     - -0.6
+     - 193.8
+     - 194.3
+     - -0.5
    * - ``mpcp_time_i`` setup slack
-     - 137.7
-     - 137.5
+     - 146.2
+     - 146.0
      - +0.2
-     - 275.1
-     - 275.1
+     - 278.8
+     - 278.8
      - +0.1
    * - ``pb_*_o`` latest clock-to-output
-     - 581.5
-     - 581.1
-     - +0.3
-     - 314.1
-     - 314.3
-     - -0.2
+     - 548.1
+     - 547.3
+     - +0.8
+     - 299.1
+     - 298.7
+     - +0.4
    * - ``pb_*_o`` earliest clock-to-output
-     - 411.2
-     - 411.9
-     - -0.7
-     - 230.7
-     - 231.2
-     - -0.6
+     - 405.3
+     - 405.2
+     - +0.1
+     - 227.5
+     - 227.4
+     - +0.1
    * - ``s_axil_*_o`` latest clock-to-output
-     - 568.1
-     - 567.7
-     - +0.4
-     - 302.5
-     - 302.5
-     - 0.0
+     - 510.9
+     - 510.6
+     - +0.3
+     - 278.5
+     - 278.4
+     - +0.1
    * - ``s_axil_*_o`` earliest clock-to-output
-     - 424.9
-     - 425.4
-     - -0.6
-     - 236.4
-     - 237.0
-     - -0.7
+     - 411.2
+     - 411.2
+     - 0.0
+     - 228.7
+     - 228.8
+     - -0.1
    * - Lane 0 window setup slack
-     - 83.8
-     - 83.7
-     - +0.1
-     - 96.0
-     - 95.9
-     - +0.1
+     - 79.8
+     - 79.6
+     - +0.2
+     - 95.0
+     - 94.8
+     - +0.2
    * - Lane 0 window hold slack
-     - 36.2
-     - 36.5
+     - 46.8
+     - 47.2
+     - -0.4
+     - 79.4
+     - 79.7
      - -0.3
-     - 74.6
-     - 74.8
-     - -0.2
    * - Lane 1 window setup slack
-     - 91.4
-     - 91.1
-     - +0.4
-     - 101.6
-     - 101.3
+     - 84.0
+     - 83.6
+     - +0.3
+     - 97.8
+     - 97.6
      - +0.3
    * - Lane 1 window hold slack
-     - 31.9
-     - 32.4
-     - -0.5
-     - 71.4
-     - 71.8
+     - 41.7
+     - 42.1
      - -0.4
+     - 75.3
+     - 75.7
+     - -0.3
    * - ``pb_ready_i`` hold slack (shown only)
-     - 55.9
-     - 61.3
-     - -5.4
-     - 25.4
-     - 28.1
-     - -2.7
+     - 64.7
+     - 64.4
+     - +0.3
+     - 26.9
+     - 26.6
+     - +0.2
    * - ``mpcp_time_i`` hold slack (shown only)
-     - 33.7
-     - 33.9
-     - -0.2
-     - 8.0
-     - 8.2
+     - 58.0
+     - 58.1
      - -0.1
+     - 18.1
+     - 18.2
+     - 0.0
 
 All figures are in ps, and each figure above the two hold rows at the
 core inputs must agree within 5 ps. Every one does, so the check passes,
-with the setup slack of ``pb_ready_i`` at FF closest to the bound (1.0 ps
-apart). No output is driven from another output's net
-(``s_axil_awready_o`` has a buffer of its own), so the views time
-``s_axil_*_o`` as the layout does. The views are pessimistic on hold at
-the core inputs, by up to 5.4 ps at ``pb_ready_i`` at SS, which the check
-shows without judging.
+with the latest clock-to-output of ``pb_*_o`` at SS furthest apart
+(0.8 ps). The views' writer times every input check with each output at
+its largest load (46 fF). The port buffers (see `Pins`_) keep that load
+away from the registers behind the inputs, so the views' setup and hold
+arcs agree with the layout. The two hold rows, which the check shows
+without judging, agree within 0.3 ps at both corners, where release 1.1's
+views read hold at ``pb_ready_i`` up to 5.4 ps worse than the layout
+(run 21).
 
 1.5 GHz grade
 -------------
 
-The 1.5 GHz grade (release 1.2, commit 08795b0, with the build inputs
-of commit 4dfc8d2) is the same block, built from release
-1.1's RTL and laid out again for a core clock of 0.666 ns, in release
-1.1's outline and with its pins. The sign-off command gives SIGNOFF PASS
-on it from a clean checkout (run 30), and the project's measurements
-and the read-back of its views pass. Every figure in this section is of
-run 30 (a clean checkout of commit 4dfc8d2, whose build inputs the later
-commits keep); ``make handoff GRADE=1500`` gathers its views into
-``build/g1500/handoff``, with the same file names as release 1.1's.
+The 1.5 GHz grade is the same block, built from release 1.3's RTL and
+laid out for a core clock of 0.666 ns, in the outline of the 1.41 GHz grade
+and with its pins. In run 36 (commit a53a09a) the read-back of its views
+passes, and the project's measurements pass except the core clock skew at
+SS (see `Open items`_). ``make handoff GRADE=1500`` gathers its views into
+``build/g1500/handoff``, with the same file names as the 1.41 GHz grade's.
+Every figure in this section is of run 36 unless its sentence names
+another run.
 
 What the chip changes to take it:
 
 - Clocks. ``clk_core_i`` at 0.666 ns and ``clk_ctrl_i`` at 1.332 ns, the
   core clock divided by two and edge-aligned with it at the pins, as in
   `Clocks`_. The lane clocks, the scan clock, the uncertainty and every
-  budget in ps are those of release 1.1. The grade's own constraints are
-  ``constraints/ufr_1500_func.sdc`` and ``ufr_1500_shift.sdc``, and the
+  budget in ps are those of the 1.41 GHz grade. The grade's own constraints
+  are ``constraints/ufr_1500_func.sdc`` and ``ufr_1500_shift.sdc``, and the
   hand-off constraints of each corner are written from them.
-- Liberty. The views have the same cell, pins and arc types as release
-  1.1's, with new delays. The minimum period of ``clk_core_i`` in the SS
-  view is 657.9 ps (686.1 ps in 1.1, against 709), and 436.0 ps in the FF
-  view. The core clock tree arc at SS, at the smallest input slew, is
-  273.4 ps at its earliest and 361.4 ps at its latest register (276.6 and
-  362.4 ps in 1.1), and the control tree 302.1 ps (327.7 ps). The
-  clock-to-output arcs of the ``pb_*_o`` outputs at SS (the larger of rise
-  and fall at the smallest load and slew) differ from 1.1's by -72.7 to
-  +41.6 ps, -1.7 ps on average: ``pb_sop_o``, ``pb_valid_o``,
-  ``pb_eop_o``, ``pb_empty_o`` and ``pb_queue_o`` are 28 to 67 ps
-  earlier, ``pb_time_o`` about 12 ps later, ``pb_data_o`` the same on
-  average. Time your paths with the grade's views, not 1.1's.
-- Scan. The chains were stitched again by location on the new placement:
-  take ``ufr_scan_chains.txt`` of the grade, not 1.1's. The chain count,
-  ports and shift timing are unchanged.
-- Power and IR drop. On the sustained run at TT the block draws 131.4 mW
-  (117.7 mW in the memories, 3.14 mW of leakage), against 129.0 mW for
-  1.1. Its own static drop is 0.81% on its worst rail (5.68 mV), against
-  0.74%, so your grid down to the M7 straps may drop at most 2.19% on
-  that rail. The idle cell power is 6.3% of full load at TT (0.97 of
-  15.46 mW) and 9.8% at SS (1.26 of 12.79 mW). As for 1.1, the memory
-  figures rest on the memories' typical-only view and stated power and
-  are estimates.
+- Liberty. The views have the same cell, pins and arcs as the 1.41 GHz
+  grade's, with other delays. The minimum period of ``clk_core_i`` in the
+  SS view is 649.2 ps (669.4 ps in the 1.41 GHz grade, against 709), and
+  453.0 ps in the FF view. The core clock tree arc at SS, at the smallest
+  input slew, is 277.4 ps at its earliest and 351.7 ps at its latest
+  register (268.5 and 347.2 ps in the 1.41 GHz grade), and the control
+  tree 330.5 ps (301.5 ps). The clock-to-output arcs of the ``pb_*_o``
+  outputs at SS (the larger of rise and fall at the smallest load and
+  slew) differ from the 1.41 GHz grade's by -71.3 to +60.4 ps, +3.4 ps on
+  average. ``pb_valid_o`` is 58 ps later, and ``pb_llid_o`` and
+  ``pb_port_o`` are about 22 ps earlier on average. Time your paths with
+  the grade's views, not the 1.41 GHz grade's.
+- Scan. The chains were stitched by location on the grade's own placement.
+  Take ``ufr_scan_chains.txt`` of the grade, not the 1.41 GHz grade's. The
+  chain count, lengths, ports and shift timing are the same.
+- Power and IR drop. These figures are still those of release 1.2 (run 30,
+  commit 4dfc8d2), because the grade's sign-off in run 36 wrote no report
+  and its measurements missed one item. On the sustained run at TT the
+  block drew 131.4 mW (117.7 mW in the memories, 3.14 mW of leakage),
+  against 129.0 mW for release 1.1. Its own static drop was 0.81% on its
+  worst rail (5.68 mV), against 0.74%, so with that drop your grid down to
+  the M7 straps may drop at most 2.19% on that rail. The idle cell power
+  was 6.3% of full load at TT (0.97 of 15.46 mW) and 9.8% at SS (1.26 of
+  12.79 mW). As for the 1.41 GHz grade, the memory figures rest on the
+  memories' typical-only view and stated power and are estimates.
 
-What is equal to release 1.1:
+What is equal to the 1.41 GHz grade:
 
 - The outline (211.68 x 252.72 um), the pins and their order: the SIZE
-  and all 460 PIN blocks of the grade's ``ufr.lef`` equal those of release
-  1.1 by content. The obstructions differ, since cells, memories and
-  clock trees moved. The sign-off command's frozen check holds ports,
-  pins, pin order and outline to release 1.1's final layout.
+  and all 460 PIN blocks of the grade's ``ufr.lef`` equal those of the
+  1.41 GHz grade by content. The obstructions cover the whole block in
+  both, and the grade's abstract also obstructs the SLVT implant layers
+  (``SLVTN``, ``SLVTP``). The sign-off command's frozen check holds ports,
+  pins, pin order and outline to the grade's floorplan, which copies every
+  pin from release 1.1's layout, and it passed in run 36.
 - The supply straps on M7 as pins, and the routing layers M1 to M7.
 - The function, the latency in core cycles, the registers and the scan
-  ports: the RTL is release 1.1's.
+  ports, because both grades are built from the same RTL.
 
 ``make check-handoff GRADE=1500`` read the grade's views back against its
-routed layout in run 30: all 20 items at SS and FF agree within 5 ps, and
-each clock port's minimum period in the SS and FF views is within its
-clock's period.
+routed layout in run 36. All 20 items at SS and FF agree within 5 ps, the
+furthest apart being the latest clock-to-output of ``pb_*_o`` at SS
+(0.9 ps), and the hold rows at the core inputs agree within 0.2 ps. Each
+clock port's minimum period in the SS and FF views is within its clock's
+period.
 
 Open items
 ----------
 
-- The 1.5 GHz grade's core clock tree is padded on the routed layout: 15
-  core clock nets, whose 174 registers (the root gates' free-running
-  registers, the reset synchronizers and the register block's drain and
-  counter registers) were clocked earliest, each got one buffer after its
-  driver, which brought the core skew at SS from 64.2 to 56.0 ps (runs 28
-  to 30). The skew at SS keeps 4.0 ps to its limit; any rebuild of the
-  grade's tree needs the pad stage again.
-- Sign-off: the whole sign-off of release 1.1 from a clean checkout
-  gives SIGNOFF PASS, and the release run gives SIGNOFF PASS (see the
-  Release 1.1 section of the project overview). Four mutants of its draw
-  survive. Three keep a memory enabled or the pipeline gate open while
-  idle, and the fourth removes the pipeline gate's hold, so that the gate
-  closes sooner after its last wake term. Each changes power and nothing
-  at the block's ports or in its views.
-- The views read hold at ``pb_ready_i`` up to 5.4 ps worse than the
-  block's own timing at SS, which is pessimistic. Every other figure of
-  the read-back agrees within 5 ps.
+- Sign-off: the clean-checkout sign-off of release 1.3 in run 36 (commit
+  a53a09a) ended before its mutants and goals checks were done, so it gave
+  no verdict and wrote no report. In each grade the 27 checks that ended
+  passed, among them slack, clocks, power, IR drop, the frozen check,
+  equivalence, the bench, the gate-level runs, DRC and LVS. The layout
+  before the port buffers (commit c9cbc83) gave SIGNOFF PASS in both
+  grades in run 34. In release 1.1's sign-off (run 21) four mutants of its
+  draw survived. Three keep a memory enabled or the pipeline gate open
+  while idle, and the fourth removes the pipeline gate's hold, so that the
+  gate closes sooner after its last wake term. Each changes power and
+  nothing at the block's ports or in its views.
+- The 1.5 GHz grade's core clock tree has a pad stage on the routed
+  layout, which gives the core clock nets that are clocked earliest one
+  buffer after their driver. In run 36 it found no net below its bound of
+  310 ps and left the layout unchanged. Its log gives the late arrival at
+  the 23,263 register clock pins at SS as 314.6 to 376.8 ps, a spread of
+  62.2 ps, and the project's clock check of the grade misses the
+  specification's core skew of 60 ps at SS. In run 30 (release 1.2) the
+  pads had brought the skew at SS from 64.2 to 56.0 ps.
 - In the shift-mode constraints the scan budgets count from the register
   that the sign-off command's constraint procedure picks as nearest the
-  mean,
-  ``u_lane1_fifo.u_rd_gray_sync.stage2_q[1]``, a lane-domain register
-  (131.9 ps early and 157.0 ps late at SS). The mean scan clock arrival
-  that the sign-off clocks check gives is 310.4 ps at SS. The sign-off
-  timing of shift mode counts from the same register, so the hand-off
-  constraints agree with it, and the shift paths keep at least 850 ps of
-  setup slack at SS. Time shift mode from the netlist with its SPEF and
-  these constraints.
+  mean, ``u_lane0_fifo.wr_slot_q[5]``, a lane-domain register (145.5 ps
+  early and 168.0 ps late at SS). The sign-off timing of shift
+  mode counts from the same register, so the hand-off constraints agree
+  with it. In run 21 (release 1.1) the mean scan clock arrival that the
+  sign-off clocks check gave was 310.4 ps at SS, and the shift paths kept
+  at least 850 ps of setup slack at SS. Time shift mode from the netlist
+  with its SPEF and these constraints.
 - The three memory macros have a typical-only timing view, carry a 10%
   derate, and have no layout in the kit. Their power and the IR drop rest
   on their stated power. Your GDS merge must supply their layout by cell
@@ -933,8 +954,13 @@ Open items
 Figures and their sources
 -------------------------
 
-Every figure is of release 1.1 (commit 7254925, run 21), built from a
-clean checkout. When the layout is rebuilt, refresh each group of figures
+Every figure is of release 1.3 (commit a53a09a, run 36) unless its
+sentence names another run. The hand-off and the project's measurements
+were read from a working build of that commit's flow, whose final DEFs are
+byte-equal to those of run 36's clean-checkout builds (SHA-256
+26fb7220... for the 1.41 GHz grade, a893cc22... for the 1.5 GHz grade).
+The 1.5 GHz grade's figures are read from the same files under
+``build/g1500``. When the layout is rebuilt, refresh each group of figures
 from the run that the table names.
 
 .. list-table::
@@ -945,38 +971,56 @@ from the run that the table names.
      - Run and commit
      - Where to read them
    * - Pins, supply straps, outline, scan chains
-     - Hand-off of run 21
+     - Hand-off of run 36
      - ``ufr.lef``, ``ufr_scan_chains.txt``
-   * - Insertion delay, clock pin load
-     - Hand-off of run 21
-     - ``min_clock_tree_path``, ``max_clock_tree_path`` and
-       ``capacitance`` of each clock pin in ``ufr_CORNER.lib``
+   * - Output ports with a buffer of their own
+     - Layout of run 36
+     - The line "output ports given a buffer of their own after the trees"
+       of ``build/pnr/5_cts.log``
+   * - Insertion delay, clock pin load, minimum period, clock-to-output
+       arcs
+     - Hand-off of run 36
+     - ``min_clock_tree_path``, ``max_clock_tree_path``,
+       ``minimum_period``, the clock-to-output arcs and ``capacitance`` of
+       each pin in ``ufr_CORNER.lib``
    * - Budgets' arrivals
-     - Hand-off of run 21
+     - Hand-off of run 36
      - Header of ``ufr_MODE_CORNER.sdc``, and the "budgets count from"
        lines of ``build/pnr/handoff_MODE_CORNER.log``
    * - Port slack, clock-to-output, crossing slack, read-back
-     - ``make check-handoff`` in run 21
+     - ``make check-handoff`` in run 36
      - ``build/checks/logs/handoff_layout_SS.log`` and ``_FF.log``
        (figures ``handoff_layout_*``), ``handoff_readback_SS.log`` and
        ``_FF.log`` (figures ``handoff_views_*``)
    * - Lane window, lane insertion and spread
-     - Lane report of run 21
+     - Lane report of run 36
      - ``lane_report_SS.txt``, ``lane_report_FF.txt`` (from
        ``build/checks/logs/lane_report_*.log``)
    * - Core insertion and skew against the targets
-     - Clock report of run 21
+     - Clock report of run 36 (1.41 GHz grade)
      - ``build/checks/logs/clock_report_SS.log`` and ``_FF.log``
+   * - Pads of the 1.5 GHz grade's core clock tree
+     - Layout of run 36
+     - ``build/g1500/pnr/6_pad.log``
    * - Idle and full-load cell power, registers stopped in idle, memory
        power of the check
-     - Idle power check of run 21
+     - Idle power check of run 36 (1.41 GHz grade), run 30 (1.5 GHz
+       grade)
      - ``idle_power_TT.txt``, ``idle_power_SS.txt`` (from
        ``build/checks/logs/idle_power_*.log``)
    * - IR drop per rail, total power, macro power, leakage, sign-off
-       verdict
-     - Sign-off command in run 21
+       verdict, mutants
+     - Sign-off command in run 21 (1.41 GHz grade), run 30 (1.5 GHz
+       grade)
      - ``report.json`` of the sign-off run, checks ``ir``, ``power``,
        ``clocks`` and ``mutants``
 
-The manifest names commit 7254925 for every file, with no file of the
-checkout changed by the build.
+Run 36's sign-off wrote no ``report.json``, so the last two rows are not
+yet renewed for release 1.3. The 1.5 GHz grade's ``make checks`` in run 36
+missed its core skew at SS, so its idle power figures are also kept from
+run 30.
+
+The manifest of run 36's clean build names commit a53a09a for every file,
+and its LEF, netlist, scan chains, Liberty and SPEF files have the same
+SHA-256 as those of the working build. It lists the lane and idle power
+reports as not gathered, because the run ended before its measurements.
