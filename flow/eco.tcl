@@ -18,6 +18,11 @@ set setup_margin 5
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
+# Repair hold below 1 ps as well
+# Sign-off's extraction read a hold slack of 0.6 ps here as -0.2 ps in the
+# 1.5 GHz grade (run 38), so a slack this small is not taken as met.
+set hold_floor 1.0
+
 set ::clock_tree_built 1
 open_corners $start_stage
 set block [ord::get_db_block]
@@ -115,7 +120,7 @@ set before [measure "before the eco" [router_markers $results_dir/${start_stage}
 # Copy the routed database unchanged when nothing is violated
 set changes_file $results_dir/6_eco_changes.rpt
 set violated [dict filter $before script {key value} {
-  expr {($key in {setup_wns hold_wns} && $value < 0)
+  expr {($key eq "setup_wns" && $value < 0) || ($key eq "hold_wns" && $value < $hold_floor)
         || ($key in {slew capacitance fanout gating markers} && $value > 0)}
 }]
 if {[dict size $violated] == 0} {
@@ -168,7 +173,7 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} 
   repair_timing -setup -setup_margin $setup_margin
   slvt_swap eco 0
 }
-if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < 0} {
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < $hold_floor} {
   repair_timing -hold -hold_margin 5
 }
 puts "eco: input ports given a buffer again after the repairs: [buffer_input_ports]"
