@@ -67,3 +67,28 @@ pads with ``BUFx12``:
      - 376.8 ps
 
 The 1.41 GHz grade's layout does not change with these commits.
+
+Hold at the ECO stage
+---------------------
+
+On the working build of 1a4f0b4, ``signoff --only slack,clocks,electrical``
+passed clocks (19 of 19) and electrical (13 of 13) and failed hold by
+0.2 ps on one scan shift path:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.000208 ns (at least 0), u_aligner.s2_crc_o[2]$_DFF_P_/QN to u_aligner.s2_crc_o[29]$_DFF_P_/SI
+
+The ECO stage had read 0.6 ps of hold at the fast corner on its own
+extraction and so repaired only setup. Commit c15cf3f makes it repair hold
+below 1 ps as well. On the working build the stage then gave 6.2 ps of
+hold and 17.8 ps of setup, and ``signoff --only slack`` passed 36 of 36
+items (setup +21.1 ps, hold +5.1 ps). The 1.41 GHz grade's ECO stage
+repaired hold in any case (-4.9 ps before it), so its result does not
+change.
+
+The clean-checkout sign-off of the 1.41 GHz grade is run 37 (commit
+afef2e0), and that of the 1.5 GHz grade run 38 (commit c15cf3f). The
+clean run of the 1.5 GHz grade at 1a4f0b4 was stopped after 16 minutes,
+before any check had ended.

@@ -11,7 +11,7 @@ SRAM macros, in two grades with the same outline and pins: 1.41 GHz and
 ![Routed layout](doc/layout_1500.png)
 
 The picture is the routed layout of the 1.5 GHz grade (working build of
-commit 1a4f0b4, run 36), with its M4 and M5 wiring, drawn by `make picture GRADE=1500`
+commit c15cf3f, run 36), with its M4 and M5 wiring, drawn by `make picture GRADE=1500`
 (flow/picture.tcl, reduced for this page): frame banks on the south edge,
 LLID tables and counter banks in the north-east, lane pins on the west
 edge, stream pins on the east edge. `make picture` draws the 1.41 GHz
@@ -36,9 +36,9 @@ with each output at its largest load: every output port whose net also
 drives logic inside the block now has a buffer of its own. The layouts
 changed with that fix and with the repairs of runs 35 and 36 (the input
 port buffers after routing, the test mode net's slew, the 1.5 GHz grade's
-clock pads), so release 1.3 is signed off again from clean checkouts:
+clock pads, hold below 1 ps at the ECO stage), so release 1.3 is signed off again from clean checkouts:
 run 37 for the 1.41 GHz grade (commit afef2e0) and run 38 for the 1.5 GHz
-grade (commit 1a4f0b4). Until they end, the table below gives run 34's
+grade (commit c15cf3f). Until they end, the table below gives run 34's
 sign-off figures of the earlier layouts, and the working builds' own
 measurements where a row says so.
 Releases 1.1 (1.41 GHz) and 1.2 (1.5 GHz) carry the faults above; see
@@ -95,7 +95,7 @@ gate inputs on one net one by one, as the sign-off timer does (run 35).
 Open, and known weaknesses:
 
 - Release 1.3 is not signed off on its final layouts: the clean-checkout
-  runs 37 (1.41 GHz, afef2e0) and 38 (1.5 GHz, 1a4f0b4) are in progress.
+  runs 37 (1.41 GHz, afef2e0) and 38 (1.5 GHz, c15cf3f) are in progress.
   Run 36's clean runs of a53a09a were stopped before their verdicts, with
   every check that had ended passing (27 in each grade).
 - The release runs (`--release`) of release 1.3 were not made.
