@@ -10,15 +10,18 @@ routed on M1 to M7, with its supply straps on M7 as pins. The chip routes
 over it on M8 and M9.
 
 What the block does at its ports is specified in the interface
-specification. Release 1.3 is the current release, in both grades, at
-commit a53a09a. Its clean-checkout sign-off in run 36 ended before it gave
-a verdict, with every check that had ended passing in both grades (see
-`Open items`_). The read-back of both grades' views passes, and so do the
-project's measurements, except the 1.5 GHz grade's core skew at SS.
-`Release 1.3`_ says what changes for you. Every figure in the sections
-after it is of release 1.3 as run 36 built it, unless its sentence names an
-earlier release and run. `Figures and their sources`_ names the run and
-the log that each figure comes from.
+specification. Release 1.3 is the current release, in both grades. The
+1.41 GHz grade is laid out at commit afef2e0, with the same layout as
+a53a09a, and the 1.5 GHz grade at commit c15cf3f. Both grades are signed
+off from clean checkouts, the 1.41 GHz grade in run 37 and the 1.5 GHz
+grade in run 38. Each run gave SIGNOFF PASS, passed the project's
+measurements and the read-back of the views, and ended with exit status 0
+(see `Open items`_). `Release 1.3`_ says what changes for you. In the
+sections after it, unless a sentence names an earlier release and run, the
+1.41 GHz grade's figures are of run 36's working build of a53a09a and its
+sign-off figures of run 37. The 1.5 GHz grade's figures are of the working
+build of c15cf3f and its sign-off figures of run 38. `Figures and their
+sources`_ names the run and the log that each figure comes from.
 
 Release 1.3
 -----------
@@ -242,9 +245,9 @@ timer. The lane pins sit 0.576 um apart, in the order of their bit index.
 
 Every output port whose net also drives logic inside the block is driven
 by a ``BUFx4_ASAP7_75t_L`` of its own, placed at its pin and added after
-the clock trees: 189 ports in the 1.41 GHz grade and 215 in the 1.5 GHz
-grade (run 36). The load that the chip puts on such a port therefore does
-not reach the block's inner timing.
+the clock trees: 189 ports in the 1.41 GHz grade (run 36) and 215 in the
+1.5 GHz grade (working build of commit c15cf3f). The load that the chip
+puts on such a port therefore does not reach the block's inner timing.
 
 Clocks
 ------
@@ -598,15 +601,14 @@ pitch of your M8 straps sets how far the current runs along M7.
 With ideal supplies on those straps and the memories at the sign-off
 power (their Liberty power on the sustained run plus their stated power of
 3.0 mW for a frame bank, 1.8 mW for an LLID table and 1.2 mW for a counter
-bank, 115.5 mW in all), release 1.1's own static drop on the sustained run
-at TT was 0.700% (4.90 mV) on ``VDD`` and 0.744% (5.21 mV) on ``VSS`` in
-run 21, both worst at about x 108.3, y 250.3 um, at the north end of the
-straps beside the core clock pin. The limit is 3% per rail for the chip
+bank, 115.5 mW in all), the block's own static drop on the sustained run
+at TT was 1.162% (8.14 mV) on ``VDD`` and 0.854% (5.98 mV) on ``VSS`` in
+run 37, both worst at about x 95, y 250.4 um, at the north end of the
+straps west of the core clock pin. The limit is 3% per rail for the chip
 and the block together, because the two drops add, so with that drop your
-grid down to the M7 straps may drop at most 2.29% on ``VDD`` and 2.25% on
-``VSS``. These figures are not yet renewed for release 1.3, because its
-sign-off in run 36 wrote no report. The drop rests on the memories'
-typical-only view and stated power and is an estimate.
+grid down to the M7 straps may drop at most 1.83% on ``VDD`` and 2.14% on
+``VSS``. The drop rests on the memories' typical-only view and stated
+power and is an estimate.
 
 Power
 -----
@@ -646,20 +648,18 @@ clocked in every cycle (3.79 mW each) and the LLID tables and counter
 banks in 53% of the cycles (2.01 mW each), with 3.09 mW of leakage for
 all 24. The view is typical-only, so the SS column uses it too.
 
-For release 1.1 (run 21) the sign-off command put the whole block at
-129.0 mW at TT on the sustained run, 115.5 mW of it in the memories and
-3.1 mW of it leakage. These figures are not yet renewed for release 1.3,
-because its sign-off in run 36 wrote no report. The sign-off memory
-figure differs from the table for two reasons. It adds the memories'
-stated power (3.0 mW for a frame bank, 1.8 mW for an LLID table
-and 1.2 mW for a counter bank, 48.0 mW for the 24 macros) to their
-Liberty power. And it takes the Liberty power over the whole run, from 0
-to 16,045 ns with the reset, the table clear, the load and the drain after
-the traffic, in which the LLID tables and counter banks were clocked in
-56% of the cycles, so it found about 67.5 mW, 1.8 mW more than the table.
-Both figures are at TT with the same Liberty view of the memories. The memory
-figures rest on the memories' typical-only view and stated power, and are
-estimates.
+In run 37 the sign-off command put the whole block at 129.5 mW at TT on
+the sustained run, 115.5 mW of it in the memories and 3.1 mW of it
+leakage. The sign-off memory figure differs from the table for two
+reasons. It adds the memories' stated power (3.0 mW for a frame bank,
+1.8 mW for an LLID table and 1.2 mW for a counter bank, 48.0 mW for the
+24 macros) to their Liberty power. And it takes the Liberty power over
+the whole run, from 0 to 16,045 ns with the reset, the table clear, the
+load and the drain after the traffic, in which the LLID tables and counter
+banks were clocked in 56% of the cycles, so it found about 67.5 mW, 1.8 mW
+more than the table. Both figures are at TT with the same Liberty view of
+the memories. The memory figures rest on the memories' typical-only view
+and stated power, and are estimates.
 
 Scan
 ----
@@ -848,12 +848,13 @@ views read hold at ``pb_ready_i`` up to 5.4 ps worse than the layout
 
 The 1.5 GHz grade is the same block, built from release 1.3's RTL and
 laid out for a core clock of 0.666 ns, in the outline of the 1.41 GHz grade
-and with its pins. In run 36 (commit a53a09a) the read-back of its views
-passes, and the project's measurements pass except the core clock skew at
-SS (see `Open items`_). ``make handoff GRADE=1500`` gathers its views into
+and with its pins. Its layout is that of commit c15cf3f, whose
+clean-checkout sign-off is run 38 (see `Open items`_). On the working build
+of that commit the read-back of its views passes, and so do the project's
+measurements. ``make handoff GRADE=1500`` gathers its views into
 ``build/g1500/handoff``, with the same file names as the 1.41 GHz grade's.
-Every figure in this section is of run 36 unless its sentence names
-another run.
+Every figure in this section is of that working build, whose final DEF
+equals run 38's, unless its sentence names another run.
 
 What the chip changes to take it:
 
@@ -865,28 +866,27 @@ What the chip changes to take it:
   hand-off constraints of each corner are written from them.
 - Liberty. The views have the same cell, pins and arcs as the 1.41 GHz
   grade's, with other delays. The minimum period of ``clk_core_i`` in the
-  SS view is 649.2 ps (669.4 ps in the 1.41 GHz grade, against 709), and
-  453.0 ps in the FF view. The core clock tree arc at SS, at the smallest
-  input slew, is 277.4 ps at its earliest and 351.7 ps at its latest
+  SS view is 648.1 ps (669.4 ps in the 1.41 GHz grade, against 709), and
+  450.3 ps in the FF view. The core clock tree arc at SS, at the smallest
+  input slew, is 277.4 ps at its earliest and 353.2 ps at its latest
   register (268.5 and 347.2 ps in the 1.41 GHz grade), and the control
   tree 330.5 ps (301.5 ps). The clock-to-output arcs of the ``pb_*_o``
   outputs at SS (the larger of rise and fall at the smallest load and
-  slew) differ from the 1.41 GHz grade's by -71.3 to +60.4 ps, +3.4 ps on
+  slew) differ from the 1.41 GHz grade's by -71.3 to +60.1 ps, +3.4 ps on
   average. ``pb_valid_o`` is 58 ps later, and ``pb_llid_o`` and
-  ``pb_port_o`` are about 22 ps earlier on average. Time your paths with
+  ``pb_port_o`` are about 23 ps earlier on average. Time your paths with
   the grade's views, not the 1.41 GHz grade's.
 - Scan. The chains were stitched by location on the grade's own placement.
   Take ``ufr_scan_chains.txt`` of the grade, not the 1.41 GHz grade's. The
   chain count, lengths, ports and shift timing are the same.
-- Power and IR drop. These figures are still those of release 1.2 (run 30,
-  commit 4dfc8d2), because the grade's sign-off in run 36 wrote no report
-  and its measurements missed one item. On the sustained run at TT the
-  block drew 131.4 mW (117.7 mW in the memories, 3.14 mW of leakage),
-  against 129.0 mW for release 1.1. Its own static drop was 0.81% on its
-  worst rail (5.68 mV), against 0.74%, so with that drop your grid down to
-  the M7 straps may drop at most 2.19% on that rail. The idle cell power
-  was 6.3% of full load at TT (0.97 of 15.46 mW) and 9.8% at SS (1.26 of
-  12.79 mW). As for the 1.41 GHz grade, the memory figures rest on the
+- Power and IR drop. On the sustained run at TT the sign-off command put
+  the block at 132.0 mW in run 38 (117.7 mW in the memories, 3.14 mW of
+  leakage), against 129.5 mW for the 1.41 GHz grade in run 37. Its own
+  static drop was 0.581% (4.07 mV) on ``VSS`` and 0.534% (3.74 mV) on
+  ``VDD``, so with that drop your grid down to the M7 straps may drop at
+  most 2.41% on ``VSS`` and 2.46% on ``VDD``. The idle cell power is 7.6%
+  of full load at TT (1.22 of 16.04 mW) and 10.9% at SS (1.45 of
+  13.26 mW). As for the 1.41 GHz grade, the memory figures rest on the
   memories' typical-only view and stated power and are estimates.
 
 What is equal to the 1.41 GHz grade:
@@ -897,49 +897,52 @@ What is equal to the 1.41 GHz grade:
   both, and the grade's abstract also obstructs the SLVT implant layers
   (``SLVTN``, ``SLVTP``). The sign-off command's frozen check holds ports,
   pins, pin order and outline to the grade's floorplan, which copies every
-  pin from release 1.1's layout, and it passed in run 36.
+  pin from release 1.1's layout, and it passed in run 38.
 - The supply straps on M7 as pins, and the routing layers M1 to M7.
 - The function, the latency in core cycles, the registers and the scan
   ports, because both grades are built from the same RTL.
 
 ``make check-handoff GRADE=1500`` read the grade's views back against its
-routed layout in run 36. All 20 items at SS and FF agree within 5 ps, the
-furthest apart being the latest clock-to-output of ``pb_*_o`` at SS
-(0.9 ps), and the hold rows at the core inputs agree within 0.2 ps. Each
-clock port's minimum period in the SS and FF views is within its clock's
-period.
+routed layout on the working build of c15cf3f. All 20 items at SS and FF
+agree within 5 ps, the furthest apart being the latest clock-to-output of
+``pb_*_o`` at SS (0.9 ps), and the hold rows at the core inputs agree
+within 0.2 ps. Each clock port's minimum period in the SS and FF views is
+within its clock's period.
 
 Open items
 ----------
 
-- Sign-off: the clean-checkout sign-off of release 1.3 in run 36 (commit
-  a53a09a) ended before its mutants and goals checks were done, so it gave
-  no verdict and wrote no report. In each grade the 27 checks that ended
-  passed, among them slack, clocks, power, IR drop, the frozen check,
-  equivalence, the bench, the gate-level runs, DRC and LVS. The layout
-  before the port buffers (commit c9cbc83) gave SIGNOFF PASS in both
-  grades in run 34. In release 1.1's sign-off (run 21) four mutants of its
-  draw survived. Three keep a memory enabled or the pipeline gate open
-  while idle, and the fourth removes the pipeline gate's hold, so that the
-  gate closes sooner after its last wake term. Each changes power and
-  nothing at the block's ports or in its views.
+- Sign-off: release 1.3 gave SIGNOFF PASS from clean checkouts in both
+  grades, with 29 checks passed and antenna, rebuilt, levels, faults and
+  record not applicable. The 1.41 GHz grade's run 37 (commit afef2e0) has
+  +44.8 ps of setup slack at SS and +7.1 ps of hold slack at FF, and the
+  1.5 GHz grade's run 38 (commit c15cf3f) +21.1 ps and +5.1 ps. In both
+  runs ``make checks`` and the read-back passed, and the run ended with
+  exit status 0. The release runs (``--release``) were not made. In each
+  grade 26 of the 30 mutants of the draw were caught (86.7%), and four
+  survived. Three keep a memory enabled or the pipeline gate open while
+  idle, and the fourth removes the pipeline gate's hold, so that the gate
+  closes sooner after its last wake term. Each changes power and nothing
+  at the block's ports or in its views.
 - The 1.5 GHz grade's core clock tree has a pad stage on the routed
-  layout, which gives the core clock nets that are clocked earliest one
-  buffer after their driver. In run 36 it found no net below its bound of
-  310 ps and left the layout unchanged. Its log gives the late arrival at
-  the 23,263 register clock pins at SS as 314.6 to 376.8 ps, a spread of
-  62.2 ps, and the project's clock check of the grade misses the
-  specification's core skew of 60 ps at SS. In run 30 (release 1.2) the
-  pads had brought the skew at SS from 64.2 to 56.0 ps.
+  layout, which gives the core clock nets that are clocked earliest a
+  ``BUFx12`` after their driver, with a floor of 322 ps. In the working
+  build of c15cf3f it padded 14 nets. Its log gives the late arrival at the
+  23,263 register clock pins at SS as 314.6 to 376.8 ps before the pads (a
+  spread of 62.2 ps) and 322.1 to 376.8 ps after them (54.7 ps). After the
+  ECO stage the project's clock check gives a core skew of 56.2 ps and an
+  insertion delay of 378.3 ps at SS, within the specification's 60 ps and
+  380 ps by 3.8 ps and 1.7 ps. In run 30 (release 1.2) the pads had brought
+  the skew at SS from 64.2 to 56.0 ps.
 - In the shift-mode constraints the scan budgets count from the register
   that the sign-off command's constraint procedure picks as nearest the
   mean, ``u_lane0_fifo.wr_slot_q[5]``, a lane-domain register (145.5 ps
   early and 168.0 ps late at SS). The sign-off timing of shift
   mode counts from the same register, so the hand-off constraints agree
-  with it. In run 21 (release 1.1) the mean scan clock arrival that the
-  sign-off clocks check gave was 310.4 ps at SS, and the shift paths kept
-  at least 850 ps of setup slack at SS. Time shift mode from the netlist
-  with its SPEF and these constraints.
+  with it. In run 37 the mean scan clock arrival that the sign-off clocks
+  check gave was 302.3 ps at SS, and the shift paths kept at least 857 ps
+  of setup slack at SS. Time shift mode from the netlist with its SPEF and
+  these constraints.
 - The three memory macros have a typical-only timing view, carry a 10%
   derate, and have no layout in the kit. Their power and the IR drop rest
   on their stated power. Your GDS merge must supply their layout by cell
@@ -954,14 +957,17 @@ Open items
 Figures and their sources
 -------------------------
 
-Every figure is of release 1.3 (commit a53a09a, run 36) unless its
-sentence names another run. The hand-off and the project's measurements
-were read from a working build of that commit's flow, whose final DEFs are
-byte-equal to those of run 36's clean-checkout builds (SHA-256
-26fb7220... for the 1.41 GHz grade, a893cc22... for the 1.5 GHz grade).
-The 1.5 GHz grade's figures are read from the same files under
-``build/g1500``. When the layout is rebuilt, refresh each group of figures
-from the run that the table names.
+The 1.41 GHz grade's figures are of release 1.3 as the working build of
+commit a53a09a in run 36 made them, unless a sentence names another run.
+Its layout does not change at commit afef2e0, and the final DEF of run
+37's clean-checkout build is byte-equal to the working build's (SHA-256
+26fb7220...). The 1.5 GHz grade's figures are read from the same files
+under ``build/g1500`` of a working build of commit c15cf3f, whose final DEF
+is byte-equal to that of run 38's clean-checkout build (SHA-256
+609ffd51...). In the table, the working build is run 36's for the
+1.41 GHz grade and that of c15cf3f for the 1.5 GHz grade. When the layout
+is rebuilt, refresh each group of figures from the run that the table
+names.
 
 .. list-table::
    :header-rows: 1
@@ -971,56 +977,55 @@ from the run that the table names.
      - Run and commit
      - Where to read them
    * - Pins, supply straps, outline, scan chains
-     - Hand-off of run 36
+     - Hand-off of the working build
      - ``ufr.lef``, ``ufr_scan_chains.txt``
    * - Output ports with a buffer of their own
-     - Layout of run 36
+     - Layout of the working build
      - The line "output ports given a buffer of their own after the trees"
        of ``build/pnr/5_cts.log``
    * - Insertion delay, clock pin load, minimum period, clock-to-output
        arcs
-     - Hand-off of run 36
+     - Hand-off of the working build
      - ``min_clock_tree_path``, ``max_clock_tree_path``,
        ``minimum_period``, the clock-to-output arcs and ``capacitance`` of
        each pin in ``ufr_CORNER.lib``
    * - Budgets' arrivals
-     - Hand-off of run 36
+     - Hand-off of the working build
      - Header of ``ufr_MODE_CORNER.sdc``, and the "budgets count from"
        lines of ``build/pnr/handoff_MODE_CORNER.log``
    * - Port slack, clock-to-output, crossing slack, read-back
-     - ``make check-handoff`` in run 36
+     - ``make check-handoff`` on the working build
      - ``build/checks/logs/handoff_layout_SS.log`` and ``_FF.log``
        (figures ``handoff_layout_*``), ``handoff_readback_SS.log`` and
        ``_FF.log`` (figures ``handoff_views_*``)
    * - Lane window, lane insertion and spread
-     - Lane report of run 36
+     - Lane report of the working build
      - ``lane_report_SS.txt``, ``lane_report_FF.txt`` (from
        ``build/checks/logs/lane_report_*.log``)
    * - Core insertion and skew against the targets
-     - Clock report of run 36 (1.41 GHz grade)
+     - Clock report of the working build
      - ``build/checks/logs/clock_report_SS.log`` and ``_FF.log``
    * - Pads of the 1.5 GHz grade's core clock tree
-     - Layout of run 36
+     - Layout of the working build
      - ``build/g1500/pnr/6_pad.log``
    * - Idle and full-load cell power, registers stopped in idle, memory
        power of the check
-     - Idle power check of run 36 (1.41 GHz grade), run 30 (1.5 GHz
-       grade)
+     - Idle power check of the working build
      - ``idle_power_TT.txt``, ``idle_power_SS.txt`` (from
        ``build/checks/logs/idle_power_*.log``)
-   * - IR drop per rail, total power, macro power, leakage, sign-off
-       verdict, mutants
-     - Sign-off command in run 21 (1.41 GHz grade), run 30 (1.5 GHz
-       grade)
+   * - IR drop per rail, total power, macro power, leakage, setup and
+       hold slack, mutants, sign-off verdict
+     - Sign-off command in run 37 (1.41 GHz grade, commit afef2e0),
+       run 38 (1.5 GHz grade, commit c15cf3f)
      - ``report.json`` of the sign-off run, checks ``ir``, ``power``,
-       ``clocks`` and ``mutants``
+       ``slack``, ``clocks`` and ``mutants``, and the verdict line of the
+       run's console log
 
-Run 36's sign-off wrote no ``report.json``, so the last two rows are not
-yet renewed for release 1.3. The 1.5 GHz grade's ``make checks`` in run 36
-missed its core skew at SS, so its idle power figures are also kept from
-run 30.
-
-The manifest of run 36's clean build names commit a53a09a for every file,
-and its LEF, netlist, scan chains, Liberty and SPEF files have the same
-SHA-256 as those of the working build. It lists the lane and idle power
-reports as not gathered, because the run ended before its measurements.
+The hand-off manifests of runs 37 and 38 name commits afef2e0 and
+c15cf3f, marked ``-dirty`` on every file but the constraints. Each run had
+rewritten its layout picture and ``runs/signoff.csv``, and no other file of
+either checkout differed from its commit. In each grade the LEF, netlist,
+scan chains, Liberty and SPEF files of the clean build have the same
+SHA-256 as those of the working build, and the constraints differ from
+them only in the commit that their header names. Both manifests list
+every lane and idle power report as gathered.

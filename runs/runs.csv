@@ -39,3 +39,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 34_release_1_3_signoff,c9cbc83,signoff,41.6,0,1.3,0,0,14584,1.5 GHz grade from a clean checkout beside it: SIGNOFF PASS 29 passed; make checks all passed (core skew at SS 56.8 ps); hand-off read-back fails pb_ready_i setup at SS (views 35.9 ps against layout 41.3 ps; 5.4 ps apart; bar 5); load 83.2%; 81 min
 35_readback_port_buffers,f5c604b,signoff,,,,0,,,1.5 GHz read-back miss traced: the views' writer times input checks at each output's largest load (46 fF) and gate inputs on one net timed as switching together; output ports with inner loads get a buffer after the trees; working build read-back 0.1 ps apart on pb_ready_i at SS; clean runs of f5c604b failed electrical (scan_mode_i slew 353 ps at SS in 1.41 GHz; scan_in_i[15] unbuffered in 1.5 GHz); CI rehearsal of f5c604b passed in 37 min
 36_clean_signoff_a53a09a,a53a09a,signoff,,,,0,,,clean runs of both grades stopped before their verdicts (27 checks ended and passed in each); working build of the 1.5 GHz grade missed core skew at SS (62.2 ps); pad floor 322 ps (afef2e0) gave 56.9 ps but 69 ps clock slew at TT; BUFx12 pads (1a4f0b4) give 54.6 ps; hold -0.2 ps at FF at sign-off where the ECO stage read +0.6 ps; the stage repairs hold below 1 ps (c15cf3f): slack 36 of 36 and hold +5.1 ps
+37_signoff_1410,afef2e0,signoff,44.8,0,7.1,0,0,14664,1.41 GHz grade from a clean checkout: SIGNOFF PASS 29 passed; make checks all passed (core skew at SS 55.8 ps; insertion 361.4 ps); hand-off read-back passes within 0.8 ps; load 88.6%; 84 min
+38_signoff_1500,c15cf3f,signoff,21.1,0,5.1,0,0,14789,1.5 GHz grade from a clean checkout: SIGNOFF PASS 29 passed; make checks all passed (core skew at SS 56.2 ps; insertion 378.3 ps); hand-off read-back passes within 0.9 ps (pb_ready_i setup at SS 26.4 against 26.3 ps); load 83.2%

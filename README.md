@@ -11,7 +11,7 @@ SRAM macros, in two grades with the same outline and pins: 1.41 GHz and
 ![Routed layout](doc/layout_1500.png)
 
 The picture is the routed layout of the 1.5 GHz grade (working build of
-commit c15cf3f, run 36), with its M4 and M5 wiring, drawn by `make picture GRADE=1500`
+commit c15cf3f, equal to run 38's), with its M4 and M5 wiring, drawn by `make picture GRADE=1500`
 (flow/picture.tcl, reduced for this page): frame banks on the south edge,
 LLID tables and counter banks in the north-east, lane pins on the west
 edge, stream pins on the east edge. `make picture` draws the 1.41 GHz
@@ -20,57 +20,53 @@ grade's layout into `doc/layout.png`.
 `make signoff` signs off the 1.41 GHz grade (`signoff/ufr.toml`), and
 `make signoff GRADE=1500` the 1.5 GHz grade (`signoff/ufr_1500.toml`).
 
-**Release 1.3, both grades: being signed off again; not yet signed off.**
-Release 1.3 fixes two faults at the ports: a port's bank words were freed
-only with the read of a frame's last word, so back-to-back long frames of
-one port were dropped for a full bank with the stream never stalled, and
-the AXI4-Lite engine performed an access whose valids had fallen at the
-end of its ready cycle (a master entering reset). The bench cases of run 32
-fail on the RTL of releases 1.1 and 1.2 and pass on the new RTL and on both
+**Release 1.3, both grades: SIGNOFF PASS from clean checkouts.** Release
+1.3 fixes two faults at the ports: a port's bank words were freed only with
+the read of a frame's last word, so back-to-back long frames of one port
+were dropped for a full bank with the stream never stalled, and the
+AXI4-Lite engine performed an access whose valids had fallen at the end of
+its ready cycle (a master entering reset). The bench cases of run 32 fail
+on the RTL of releases 1.1 and 1.2 and pass on the new RTL and on both
 grades' routed netlists. Both grades are laid out again from the RTL in the
-same outline, with every pin copied from release 1.1's layout (run 33).
-Run 34 (commit c9cbc83) gave SIGNOFF PASS for both grades, but the
-1.5 GHz grade's hand-off read-back missed `pb_ready_i` setup at SS by 5.4
-ps. Run 35 traced it to the views' writer, which times every input check
-with each output at its largest load: every output port whose net also
-drives logic inside the block now has a buffer of its own. The layouts
-changed with that fix and with the repairs of runs 35 and 36 (the input
-port buffers after routing, the test mode net's slew, the 1.5 GHz grade's
-clock pads, hold below 1 ps at the ECO stage), so release 1.3 is signed off again from clean checkouts:
-run 37 for the 1.41 GHz grade (commit afef2e0) and run 38 for the 1.5 GHz
-grade (commit c15cf3f). Until they end, the table below gives run 34's
-sign-off figures of the earlier layouts, and the working builds' own
-measurements where a row says so.
+same outline, with every pin copied from release 1.1's layout. Every output
+port whose net also drives logic inside the block has a buffer of its own,
+so that the hand-off views agree with the layout (run 35). From fresh
+clones with an empty build link and home folder, `make signoff
+SIGNOFF_FLAGS="--record -j 4" THREADS=8` gave SIGNOFF PASS with 29 checks,
+`make checks` passed and the hand-off read-back passed, for the 1.41 GHz
+grade at commit afef2e0 (run 37) and for the 1.5 GHz grade at commit
+c15cf3f (run 38). The 1.41 GHz grade's layout is the same at c15cf3f. The
+release runs (`--release`) were not made.
 Releases 1.1 (1.41 GHz) and 1.2 (1.5 GHz) carry the faults above; see
 [Earlier releases](#earlier-releases).
 
 ## Targets
 
 Each figure names the run and the commit that made it. Run records are in
-`runs/`. Sign-off figures come from `signoff run` in run 34 (clean
-checkouts of commit c9cbc83, the layouts before the port buffers), the rest
-from the project's own measurements (`make checks`) in the same run unless
-another run is named.
+`runs/`. Sign-off figures come from `signoff run` in runs 37 (1.41 GHz,
+afef2e0) and 38 (1.5 GHz, c15cf3f), the rest from the project's own
+measurements (`make checks`) in the same runs unless another run is named.
 
-| Target | Limit | 1.41 GHz grade | 1.5 GHz grade |
+| Target | Limit | 1.41 GHz grade (run 37) | 1.5 GHz grade (run 38) |
 |---|---|---|---|
-| Setup, both modes, every corner | slack >= 0 at 709 / 666 ps | +30.6 ps (was +17.3 in 1.1) | +41.6 ps (was +20.4 in 1.2) |
-| Hold, both modes, every corner | slack >= 0 | +6.7 ps (was +4.3) | +1.3 ps (was +6.9) |
-| Core clock insertion at SS | <= 380 ps | 361.7 ps | 372.4 ps |
-| Core clock skew at SS / FF | <= 60 ps | 56.8 / 36.9 ps; 55.8 / 39.7 ps on the working build of a53a09a (run 36) | 56.8 / 42.8 ps; 54.6 ps at SS on the working build of 1a4f0b4 (run 36) |
-| Lane insertion / spread at SS | <= 150 / 25 ps | at most 126.3 / 11.5 ps | at most 145.6 / 14.3 ps |
+| Setup, both modes, every corner | slack >= 0 at 709 / 666 ps | +44.8 ps | +21.1 ps |
+| Hold, both modes, every corner | slack >= 0 | +7.1 ps | +5.1 ps |
+| Core clock insertion at SS | <= 380 ps | 361.4 ps | 378.3 ps |
+| Core clock skew at SS / FF | <= 60 ps | 55.8 / 39.7 ps | 56.2 / 42.3 ps (62.2 ps at SS without clock pads, run 36) |
+| Lane insertion / spread at SS | <= 150 / 25 ps | at most 126.6 / 11.2 ps | at most 146.2 / 14.7 ps |
 | Frozen: ports, pins, pin order, outline | as release 1.1 | frozen check passes; final outline and pins equal release 1.1's (run 33) | the same |
-| Sustained load | at least 88.0% (82.7 to 83.8% at 0.666 ns) | 88.6%, unchanged | 83.2%, unchanged |
-| First beat after the terminate's pop | at most 13 cycles | 9 to 11 cycles by schedule, unchanged (interface specification); bench latency checks pass | the same |
-| Idle cell power, TT / SS | <= 15% | 6.7% / 10.0% | 7.3% / 10.6% |
-| Power at TT (sustained run) | none set | 129.5 mW | 131.9 mW |
+| Sustained load | at least 88.0% (82.7 to 83.8% at 0.666 ns) | 88.6% | 83.2% |
+| First beat after the terminate's pop | at most 13 cycles | 9 to 11 cycles by schedule (interface specification); bench latency checks pass | the same |
+| Idle cell power, TT / SS | <= 15% | 6.6% / 10.0% | 7.6% / 10.9% |
+| Power at TT (sustained run) | none set | 129.5 mW | 132.0 mW |
+| Static IR drop, worst rail | <= 3% | 1.16% | 0.58% |
 | SLVT share | <= 25% | 0.0% | 0.0% |
 | Starting utilization | 63% | 62.1% (frozen outline) | 62.1% |
 | Die | 211.68 x 252.72 um | 211.68 x 252.72 um | the same |
-| Four-state reset check | no control output unknown | 0 unknown samples, RTL and netlist | the same |
+| Four-state reset check | no control output unknown | passes, RTL and netlist | the same |
 | Bench on RTL and routed netlist | every run passes | 18 of 18 bench items, 24 of 24 gate-level items | the same |
-| Mutants caught | 85% of 30, 70% of 20 in control | mutant check passes (26 of 30, 18 of 20 in run 32) | mutant check passes |
-| Hand-off read-back | views within 5 ps of the layout | passes (run 34); passes on the working build of a53a09a, at most 0.8 ps apart (run 36) | failed in run 34 (`pb_ready_i` setup at SS 5.4 ps apart); passes on the working build of f5c604b, 0.1 ps apart on `pb_ready_i` (run 35) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90.0% in control | 86.7%, 90.0% in control |
+| Hand-off read-back | views within 5 ps of the layout | passes, at most 0.8 ps apart | passes, at most 0.9 ps apart (5.4 ps apart in run 34) |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -94,15 +90,11 @@ gate inputs on one net one by one, as the sign-off timer does (run 35).
 
 Open, and known weaknesses:
 
-- Release 1.3 is not signed off on its final layouts: the clean-checkout
-  runs 37 (1.41 GHz, afef2e0) and 38 (1.5 GHz, c15cf3f) are in progress.
-  Run 36's clean runs of a53a09a were stopped before their verdicts, with
-  every check that had ended passing (27 in each grade).
 - The release runs (`--release`) of release 1.3 were not made.
-- The core skew at SS keeps 4.2 ps (1.41 GHz) and 5.4 ps (1.5 GHz) to its
-  limit on the working builds of run 36, and rests on the clock pad stage's
-  thresholds, which follow the tree: the 1.5 GHz grade's floor had to rise
-  from 310 to 322 ps in run 36.
+- The 1.5 GHz grade's core insertion at SS keeps 1.7 ps and its skew
+  3.8 ps to their limits, and both rest on the clock pad stage's floor,
+  which had to rise from 310 to 322 ps (run 36). The 1.41 GHz grade's skew
+  keeps 4.2 ps and rests on its own pad thresholds.
 - The frozen check compares each final layout with its own floorplan. That
   its pins are release 1.1's rests on the floorplan's copy from
   `flow/pins_release_1_1.def`, which fails on a missing or extra pin, and
@@ -125,9 +117,6 @@ Open, and known weaknesses:
 - The kit has no LVS deck: the sign-off lvs check traces the GDS's metal
   and vias to the cells' pins and extracts no device. Its DRC deck runs on
   a sample of the die's windows.
-- `doc/integration.rst` gives release 1.3's figures as run 36 built it
-  (commit a53a09a); the 1.5 GHz grade's layout and its sign-off figures
-  follow runs 37 and 38.
 
 ## Earlier releases
 
